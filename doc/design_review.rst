@@ -1,0 +1,150 @@
+=========================
+Kanab-KGEN design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through the requirements and the
+plan, recomputing its budgets and looking for the design's own hazards. Each row is a fault shown by
+a failing case, and the plan was changed as the row says. Rows R1 to R13 come from the first review,
+and Z1 to Z3 from a second reading of the plan.
+
+Testbench runs are named by their ``+test=`` name (workload, retry, format, backpressure, resets,
+regs), and flow runs by their stage. The zeroization testbench belongs to the planned ECO and is not
+built yet, so the rows that rely on it are open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lane's read and write meet on the single-port tile. With R0 to R3 and the write one cycle
+       each, column c is written four cycles after its read, in the read slot of column c + 2, which
+       gives 254 clashes per tile and pass.
+     - high
+     - The write register holds w' one more cycle, so a column is written at read + 5. Reads take
+       odd cycles and writes even ones, and the pass stays at 1,036 cycles.
+     - The SRAM wrapper's assertion that no cycle both reads and writes, in every run. The workload
+       run compares the key with the model and prints the pass length.
+   * - R2
+     - The staging SRAM overruns under back-pressure. A check for six free words ignores the previous
+       batch's drain in flight, so with ``m_axis_tready`` low from the product start, batch 10 starts
+       with 10 free words, its drain finds 4 and overwrites unread words of column 0.
+     - medium
+     - A batch reserves its six words when it starts, and waits until six words are free after all
+       earlier reservations.
+     - The backpressure run, which holds ``m_axis_tready`` low for over 3,000 cycles at the product
+       start and in mid-key, and compares the whole key.
+   * - R3
+     - A polynomial beat carries three coefficients, but the 64x21 SRAM takes one write a cycle, and
+       the unused fields of beat 22 would wrap onto g_0 and g_1.
+     - low
+     - ``s_axis_tready`` is low for two cycles after each polynomial beat, and fields 1 and 2 of beat
+       22 are not written.
+     - The workload run, with ``tvalid`` always high and noise in the unused fields. Its input
+       monitor checks the ``tready`` pattern, and the key is compared.
+   * - R4
+     - A core reset skips zeroization, and no reset value of the completion bit works. A value of
+       "done" lets a START right after a mid-candidate reset run on leftover key material, and "not
+       done" deadlocks after power-on.
+     - high
+     - The zeroizer resets into its sweeping state, the bit reads 0 until that sweep ends, and the
+       sequencer ignores a start while the zeroizer sweeps.
+     - The zeroization testbench: a core reset at a random point of a candidate and of a sweep, then
+       a START in the first cycle after the reset, which must be refused.
+   * - R5
+     - Clock-gated units never see the synchronous reset. With the gate's enable at 0 at power-up or
+       during the reset, the gated registers get no edge, and a stale valid or counter survives (a
+       stray ``m_axis_tvalid``, a wrong fill timing).
+     - high
+     - Every clock gate is forced open while its domain's synchronized reset is asserted. The minimum
+       reset lengths (16 core cycles, 8 control cycles) are derived in the specification.
+     - The resets run (a core reset during the elimination, while the slices are gated). The
+       four-state simulation after reset with no unknown control output. Netlist simulation from
+       random and all-ones start states.
+   * - R6
+     - The zeroization is visible at no port. The next candidate overwrites every address before
+       reading it, so a zeroizer whose write enable is stuck at 0 gives the same port traffic, its
+       mutants survive and the bound cannot be shown.
+     - medium
+     - A read-back pass after the write sweep ORs every word into a sticky STATUS error bit.
+     - The zeroization testbench checks the error bit and times the completion bit against 2,100
+       cycles, and mutants are placed in the zeroizer.
+   * - R7
+     - Scan-shift hold is never repaired. With ``scan_en`` held at 0 no shift path gets hold repair,
+       and with it held at 1 the ICG passes no edge in STA, so the gated registers are unclocked in the
+       flow. ASAP7 scan elsewhere took about 800 hold buffers per 2,900 flops.
+     - medium
+     - The flow reads one SDC with ``scan_en`` left free, and sign-off reads the two mode SDCs with
+       their case analysis. Shift hold buffers are budgeted in the cell count.
+     - Sign-off timing in shift mode at the fast corner, and the scan shift simulation through all 16
+       chains.
+   * - R8
+     - LANES = 2 cannot be built in this floorplan. A lane's third tile lies in another channel, so
+       about 1,280 wires per band would cross abutting macros, where only M6 runs horizontally (1,312
+       tracks).
+     - medium
+     - The floorplan builds 3 or 6 lanes. LANES is set to whichever comes nearer 48,000 cells after
+       the first synthesis, and 2 would need another floorplan.
+     - The first synthesis run and its record of the choice.
+   * - R9
+     - The cell estimate was too low. Counted per bit at minimum gates, the lanes, mask units and
+       product slices alone come to about 57,600 cells, and with hold and tree buffers about 65,000.
+       The first 10,000 um2 were already taken by 25,000 scan flops at 0.3645 um2.
+     - high
+     - The estimate is restated per unit (about 60,000 cells, 14,000 um2), and the outline is sized
+       from the synthesized area at RTL freeze.
+     - The first synthesis run (cell count and area), and the outline at RTL freeze.
+   * - R10
+     - The lane channels are too dense. Channels of 27.5 um would be 62% full before scan growth and
+       67 to 77% after, with no room left for the ECO.
+     - medium
+     - The band stack tops out at the keep-out's lower edge, so the east tile column runs to the core
+       edge below the keep-out, and the channels widen to about 42 um.
+     - The floorplan check's density per channel, and the global-route overflow of the placement run.
+   * - R11
+     - Every SRAM input misses hold at the fast corner, 50 ps of hold plus 8 ps of uncertainty
+       against about 35 ps of flop clock-to-output, on 5,133 input pins.
+     - medium
+     - The SRAM clock pins are tapped about 60 ps ahead of the registers that drive them. The write
+       paths have the slack.
+     - Hold at the fast corner in sign-off after the clock tree, and the hold-buffer count of the
+       clock-tree and routing runs.
+   * - R12
+     - The grid was sized on macro power alone. Cells and clock add 30 to 40 mW, which takes a grid
+       sized for 21 mV at 114 mW to about 4%.
+     - medium
+     - The straps are derived for 160 mW, and the drop is judged at the typical corner with the
+       workload's power.
+     - The sign-off IR check on the routed layout.
+   * - R13
+     - A mirrored macro has its clock pin at the top right, not the top left.
+     - low
+     - The plan names the top corner of the pin edge, and the scripts find pins by query.
+     - The floorplan check's macro orientation and pin-edge rows.
+   * - Z1
+     - Zeroization completion is reported about 2,048 cycles before a START can be accepted. The
+       write sweep ends and the bit is set, but START is refused until the read-back ends, so a host
+       that waits for the bit still gets SLVERR.
+     - medium
+     - The completion bit is set when the write sweep ends. A START accepted after it is held through
+       the read-back and runs when the read-back ends.
+     - The zeroization testbench.
+   * - Z2
+     - A frame dropped for a format error would leave g and the support in their SRAMs with no
+       candidate end, so no sweep would follow.
+     - high
+     - A format error discards the frame through ``tlast`` and ends the candidate as aborted, so the
+       sweep follows as after any other end.
+     - The format run now (the candidate ends with FORMAT_ERROR and one event), and the zeroization
+       testbench later.
+   * - Z3
+     - Start and end events crossing between the clock domains with no handshake can be lost, and a
+       START during a core reset could be accepted by the register file but never seen by the core.
+     - high
+     - Four-phase request and acknowledge levels for the start and for each event, and START refused
+       with SLVERR while the core is in reset.
+     - The resets run (a reset in each cycle of the start and event transfers) and the regs run.

@@ -1,0 +1,324 @@
+======================
+Kanab-KGEN interface
+======================
+
+This document gives what is seen at the ports and registers of ``kgen``, fully enough to verify the
+block from. The design behind it is in the specification (doc/spec.rst).
+
+A host generates a key as follows. It writes START to CTRL, the DMA sends one input frame on
+``s_axis``, and the block either streams the key on ``m_axis`` and ends with KEY_DONE, or ends with
+RETRY (A is singular) or FORMAT_ERROR (the frame was malformed) and sends nothing. Every end sets one
+event in IRQ_STATUS, which can raise ``irq``. The host then sends the next candidate with a new START.
+
+Ports
+=====
+
+``kgen`` has one parameter, LANES (2, 3 or 6, default 3), which CONFIG reports.
+
+===================  ====  =====  =====  ============================================================
+Port                 Dir   Width  Clock  Description
+===================  ====  =====  =====  ============================================================
+``core_clk``         in    1             core clock, 1.176 ns
+``ctrl_clk``         in    1             control clock, 2.352 ns, rising edges aligned with every
+                                         second ``core_clk`` rising edge
+``core_rst_n``       in    1             core reset, active low, asynchronous at the pin
+``ctrl_rst_n``       in    1             control reset, active low, asynchronous at the pin
+``s_axis_tdata``     in    64     core   input stream data
+``s_axis_tvalid``    in    1      core   input stream valid
+``s_axis_tlast``     in    1      core   last beat of the frame
+``s_axis_tready``    out   1      core   input stream ready
+``m_axis_tdata``     out   64     core   key stream data
+``m_axis_tvalid``    out   1      core   key stream valid
+``m_axis_tlast``     out   1      core   last beat of the key
+``m_axis_tready``    in    1      core   key stream ready
+``s_axil_awaddr``    in    8      ctrl   write address (byte address, bits 1:0 ignored)
+``s_axil_awvalid``   in    1      ctrl   write address valid
+``s_axil_awready``   out   1      ctrl   write address ready
+``s_axil_wdata``     in    32     ctrl   write data
+``s_axil_wstrb``     in    4      ctrl   write byte strobes
+``s_axil_wvalid``    in    1      ctrl   write data valid
+``s_axil_wready``    out   1      ctrl   write data ready
+``s_axil_bresp``     out   2      ctrl   write response (OKAY 2'b00, SLVERR 2'b10)
+``s_axil_bvalid``    out   1      ctrl   write response valid
+``s_axil_bready``    in    1      ctrl   write response ready
+``s_axil_araddr``    in    8      ctrl   read address (byte address, bits 1:0 ignored)
+``s_axil_arvalid``   in    1      ctrl   read address valid
+``s_axil_arready``   out   1      ctrl   read address ready
+``s_axil_rdata``     out   32     ctrl   read data
+``s_axil_rresp``     out   2      ctrl   read response (OKAY 2'b00, SLVERR 2'b10)
+``s_axil_rvalid``    out   1      ctrl   read data valid
+``s_axil_rready``    in    1      ctrl   read data ready
+``irq``              out   1      ctrl   interrupt, level, active high, from a register
+``scan_en``          in    1             scan enable, 0 in functional operation
+``scan_in``          in    16            scan chain inputs
+``scan_out``         out   16            scan chain outputs, tied to 0 until the chains are stitched
+===================  ====  =====  =====  ============================================================
+
+The port order in the module header is clocks and resets, ``s_axis_*``, ``m_axis_*``, ``s_axil_*``,
+``irq`` and ``scan_*``. The input stream, AXI4-Lite, clocks and resets are on the west edge, and the
+output stream, ``irq`` and scan on the south edge.
+
+Outputs are quiet when they carry nothing: ``m_axis_tdata`` and ``m_axis_tlast`` are 0 while
+``m_axis_tvalid`` is 0, ``s_axil_rdata`` and ``s_axil_rresp`` are 0 while ``s_axil_rvalid`` is 0, and
+``s_axil_bresp`` is 0 while ``s_axil_bvalid`` is 0.
+
+Input frame
+===========
+
+One frame carries one candidate, 1,185 beats. Each beat carries three 12-bit fields in
+``tdata[35:0]``, field 0 in bits 11:0, field 1 in bits 23:12 and field 2 in bits 35:24. Bits 63:36 are
+reserved and must be 0.
+
+===========  ========================  ===========  ===========  ===========
+Beat         Content                   Field 0      Field 1      Field 2
+===========  ========================  ===========  ===========  ===========
+1..21        polynomial, beat k        g_3(k-1)     g_3(k-1)+1   g_3(k-1)+2
+22           polynomial                g_63         ignored      ignored
+23..1,184    support, beat 22 + s      a_3(s-1)     a_3(s-1)+1   a_3(s-1)+2
+1,185        support                   a_3486       a_3487       ignored
+===========  ========================  ===========  ===========  ===========
+
+``tlast`` is set on beat 1,185 only. The leading coefficient g_64 = 1 is implicit. Ignored fields are
+not checked, and a well-behaved source sends them as 0.
+
+``s_axis_tready`` is 0 whenever no candidate is loading, so the block takes no beat before START or
+after the frame. During the load it follows a fixed pattern: after every polynomial beat it is 0 for
+exactly two cycles, because the polynomial SRAM takes one coefficient a cycle, and during the support
+beats it stays 1. The source may hold ``tvalid`` low for any number of cycles, and a beat is taken in
+a cycle with both ``tvalid`` and ``tready`` high. ``tready`` rises within 200 core cycles of the write
+response of an accepted START.
+
+Format errors
+-------------
+
+A frame has a format error when a beat has any of bits 63:36 set, when ``tlast`` comes before beat
+1,185, or when beat 1,185 has no ``tlast``. The loader then keeps ``tready`` in its usual pattern and
+discards every beat up to and including the next beat with ``tlast``. A beat with ``tlast`` ends the
+frame even when it is itself the erroneous beat, and a frame with no ``tlast`` on beat 1,185 is
+discarded from beat 1,186 on until a beat with ``tlast`` arrives. The candidate then ends with
+FORMAT_ERROR, BUSY clears and one FORMAT_ERROR event is set. The next frame needs a new START. A format
+error never produces an output beat.
+
+Output stream
+=============
+
+A full-rank candidate streams the 2,720 key columns in order, 12 beats a column, 32,640 beats in all.
+Beat k (0..11) of a column carries rows 64k..64k+63 of that column with row 64k in ``tdata[0]``.
+``tlast`` is set on beat 32,640 only. Key column j is A^-1 times column 768 + j of H.
+
+The stream follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is high, it and the data stay until
+the beat is taken, and only a core reset withdraws a beat. The key store may hold ``m_axis_tready``
+low for any time. The block then stalls its product batches, loses no beat, and resumes at the same
+beat. The elimination does not depend on the output stream, so back-pressure only lengthens the
+product phase. While ``m_axis_tready`` stays high, the first beats of consecutive column pairs are
+exactly 256 core cycles apart.
+
+Registers
+=========
+
+The register file is an AXI4-Lite slave with 32-bit registers at byte addresses. Address bits 1:0 are
+ignored, and unused bits read 0.
+
+======  ==============  ======  ==========================================================
+Offset  Name            Access  Content
+======  ==============  ======  ==========================================================
+0x00    CTRL            W       START (reads 0)
+0x04    STATUS          R       state and result of the last candidate
+0x08    IRQ_STATUS      R/W1C   events
+0x0C    IRQ_ENABLE      R/W     event enables
+0x10    CANDIDATES      R       candidates started since the last core reset
+0x14    FAIL_PIVOT      R       pivot of the last rank failure
+0x18    ELIM_CYCLES     R       core cycles of the last elimination phase
+0x1C    PRODUCT_CYCLES  R       core cycles of the last product phase
+0x20    CONFIG          R       lane count and version
+======  ==============  ======  ==========================================================
+
+CTRL (0x00)
+-----------
+
+====  =====  ===========================================================================
+Bit   Name   Description
+====  =====  ===========================================================================
+0     START  a write with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1 requests a candidate
+====  =====  ===========================================================================
+
+START is accepted (OKAY) only when STATUS.BUSY = 0 and STATUS.CORE_RESET = 0, both as a STATUS read
+in the same cycle would return them. Otherwise the write answers SLVERR and has no effect. A CTRL write
+with ``wstrb[0]`` = 0 or ``wdata[0]`` = 0 answers OKAY and has no effect.
+
+STATUS (0x04)
+-------------
+
+====  ============  ==============================================================================
+Bit   Name          Description
+====  ============  ==============================================================================
+0     BUSY          1 from the write response of an accepted START until the candidate ends (the
+                    core is busy or a start is still on its way to the core)
+1     KEY_DONE      the last finished candidate produced its key
+2     RETRY         the last finished candidate ended with a rank failure
+3     FORMAT_ERROR  the last finished candidate ended with a format error
+4     CORE_RESET    the core domain's synchronized reset is asserted
+====  ============  ==============================================================================
+
+KEY_DONE, RETRY and FORMAT_ERROR are set when a candidate ends and cleared when the core takes the
+next start, at most two control cycles after the write response of the START, and by a core reset.
+At most one of them is 1.
+
+IRQ_STATUS (0x08) and IRQ_ENABLE (0x0C)
+---------------------------------------
+
+====  ============  =====================================================
+Bit   Name          Event
+====  ============  =====================================================
+0     KEY_DONE      a candidate ended with its key (last beat taken)
+1     RETRY         a candidate ended with a rank failure
+2     FORMAT_ERROR  a candidate ended with a format error
+====  ============  =====================================================
+
+Every candidate end sets exactly one IRQ_STATUS bit, once, unless a core reset drops the event before
+it is delivered. A write with ``wstrb[0]`` = 1 clears the IRQ_STATUS bits written as 1 (W1C).
+IRQ_ENABLE has the same layout and takes a write with ``wstrb[0]`` = 1. A write with ``wstrb[0]`` = 0
+answers OKAY and changes neither. ``irq`` is a register holding the OR of IRQ_STATUS AND IRQ_ENABLE,
+so it follows them one control cycle later.
+
+Read-only registers
+-------------------
+
+==============  ======  ======================================================================
+Register        Bits    Description
+==============  ======  ======================================================================
+CANDIDATES      31:0    starts taken by the core since the last core reset, format errors
+                        included, wrapping at 2^32
+FAIL_PIVOT      9:0     pivot index p of the last rank failure, kept through later candidates
+ELIM_CYCLES     31:0    core cycles from the start of pass 0 to the end of the last pass run,
+                        written when the elimination phase ends
+PRODUCT_CYCLES  31:0    core cycles from the first batch start to the acceptance of the last
+                        beat, written when the product phase ends
+CONFIG          3:0     LANES
+CONFIG          15:8    version, 8'h01
+==============  ======  ======================================================================
+
+The counters keep their value until the next phase of their kind ends, so a retry leaves
+PRODUCT_CYCLES as it was and a format error leaves both. A core reset clears CANDIDATES, FAIL_PIVOT,
+ELIM_CYCLES and PRODUCT_CYCLES. A full-rank candidate gives ELIM_CYCLES = 768 x (3,072/LANES + 12),
+795,648 with three lanes, and a rank failure at pivot p gives (p + 1) x (3,072/LANES + 12).
+
+A write to STATUS, CANDIDATES, FAIL_PIVOT, ELIM_CYCLES, PRODUCT_CYCLES or CONFIG answers OKAY and has
+no effect. A read or write of an unmapped offset (0x24 to 0xFC) answers SLVERR, reads 0 and has no
+effect.
+
+AXI4-Lite transactions
+----------------------
+
+Write address and write data may arrive in either order or together, and the write is performed when
+both have arrived. The slave takes one write and one read at a time, so a new address is accepted
+only after the response of the previous transaction of its kind has been taken. ``bvalid`` and
+``rvalid``, with their response and data, hold until ``bready`` and ``rready``. A master must not rely
+on a ready being high before it asserts valid.
+
+Candidate flow
+==============
+
+1. START accepted. The core becomes busy, CANDIDATES increases by one, the result bits clear and
+   ``s_axis_tready`` rises.
+2. Load, the 1,185 beats of the frame.
+3. Fill, columns 0..767 of H into the matrix. About 65,300 cycles.
+4. Eliminate, 768 passes of 3,072/LANES + 12 cycles. A rank failure at pass p ends the candidate at
+   the end of pass p with RETRY, FAIL_PIVOT = p and one RETRY event, with no output beat.
+5. Product, 1,360 batches of 256 cycles with two key columns each, streamed in order.
+6. The candidate ends with KEY_DONE and one KEY_DONE event when the beat with ``tlast`` is taken.
+
+Resets
+======
+
+Each reset pin is asserted low, may change at any time, and is synchronized in its own domain. The
+minimum pulse is 16 ``core_clk`` cycles on ``core_rst_n`` and 8 ``ctrl_clk`` cycles on
+``ctrl_rst_n``. The specification derives both. While a domain is in reset, no port behind it takes a
+transfer: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in a core reset, and every AXI4-Lite ready and
+valid output and ``irq`` are 0 in a control reset. A domain leaves reset two or three of its cycles
+after its pin rises, so a transfer presented in the first cycle after the pin rises waits for the
+ready and is then taken as usual.
+
+Core reset alone
+----------------
+
+* The candidate in progress, if any, is abandoned with no event. A frame that was loading stops being
+  taken, and a key that was streaming stops without ``tlast``. The DMA and the key store must restart
+  their transfers after the next START.
+* STATUS reads CORE_RESET = 1 and every other bit 0 while the reset lasts, and START is refused with
+  SLVERR.
+* A START accepted but not yet taken by the core is dropped, and BUSY reads 0.
+* Any event not yet delivered to IRQ_STATUS is dropped. IRQ_STATUS, IRQ_ENABLE and ``irq`` keep their
+  values, and AXI4-Lite works throughout.
+* CANDIDATES, FAIL_PIVOT, ELIM_CYCLES and PRODUCT_CYCLES read 0 from the reset on.
+* CORE_RESET falls a few cycles after ``core_rst_n`` rises (the synchronizer and one register). A START
+  written in that window is either refused or starts a candidate, and either outcome is correct.
+
+Control reset alone
+-------------------
+
+* IRQ_STATUS and IRQ_ENABLE clear, ``irq`` is 0, and an AXI4-Lite transaction in progress is dropped
+  with no response after the reset. The master must drop its side too.
+* A candidate already taken by the core goes on, and BUSY reads 1 after the reset until it ends.
+* A START accepted but not yet taken by the core either starts its candidate or is lost, never both
+  and never twice. BUSY after the reset shows which.
+* An event that happens while the control domain is in reset is held by the core and set in IRQ_STATUS
+  after the reset ends. An event whose transfer from the core was under way when the reset came is set
+  at most once after the reset.
+* CANDIDATES, FAIL_PIVOT, ELIM_CYCLES, PRODUCT_CYCLES and the STATUS result bits are core registers
+  and keep their values.
+
+Both resets
+-----------
+
+When the two resets overlap, each domain does what it does alone, and the core reset drops every
+event still held for the control domain. The resets may be released in either order. If the control
+domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused until the core is out of
+reset. If the core leaves first, it stays idle until a START. After both, every register reads its
+reset value, which is 0 everywhere except CONFIG.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - START while BUSY = 1
+     - SLVERR, no effect.
+   * - START while CORE_RESET = 1
+     - SLVERR, no effect.
+   * - START in the cycle a core reset asserts or ends
+     - Judged on CORE_RESET and BUSY as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped.
+   * - START in the cycle a candidate ends
+     - Judged on BUSY as a read in that cycle returns it. A refused START must be repeated.
+   * - Write and read of one register whose handshakes complete in the same cycle
+     - The read returns the value before the write.
+   * - W1C clear of an IRQ_STATUS bit in the cycle its event is set
+     - The set wins and the bit reads 1.
+   * - Write and read of different registers
+     - Independent, the order is free.
+   * - ``s_axis`` beat offered while no candidate is loading
+     - Not taken (``tready`` is 0), and it stays offered.
+   * - ``s_axis`` source stalls (``tvalid`` low)
+     - The load waits, with no time limit.
+   * - ``m_axis`` sink stalls (``tready`` low)
+     - The product phase waits. No beat is lost or repeated.
+   * - Format error in mid-frame
+     - The rest of the frame is taken and discarded through ``tlast``, then the candidate ends with FORMAT_ERROR.
+   * - Event while the control domain is in reset
+     - Set in IRQ_STATUS after that reset ends.
+   * - Event not yet delivered when a core reset comes
+     - Dropped.
+
+Zeroization (planned ECO)
+=========================
+
+The planned zeroization ECO adds two STATUS bits and one refusal rule, described in the
+specification. STATUS bit 5 (ZEROIZED) is set when the write sweep after a candidate or a core reset
+ends, and STATUS bit 6 (ZEROIZE_ERROR) is set by a nonzero word in the read-back pass and kept until a
+core reset. START is refused with SLVERR while ZEROIZED = 0, and a START accepted during the read-back
+is held until the read-back ends, so ``s_axis_tready`` can then rise up to about 2,100 cycles after
+the write response. In the frozen design both bits read 0 and the refusal rule does not apply.
