@@ -1,0 +1,67 @@
+# Kanab-KGEN build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/kgen.toml
+SIGNOFF_CORES ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# RTL as design.json lists it
+DESIGN_LIST = import json; design = json.load(open("design.json"))
+RTL_FILES := $(shell python3 -c '$(DESIGN_LIST); print(" ".join(design["files"]))' 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c '$(DESIGN_LIST); print(" ".join(design.get("inc") or []))' 2>/dev/null)
+
+# synthesis
+# LANES "-" keeps the RTL default. A study of another lane count goes to its own folder, as in
+#   make synth LANES=6 SYN_DIR=build/syn/lanes6
+SYN_DIR ?= $(BUILD)/syn
+LANES ?= -
+SYNTH_SDC := constraints/func.sdc
+SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+
+.PHONY: all synth early bench ci signoff clean-syn FORCE
+
+all: synth
+
+synth: $(SYN_DIR)/kgen.v
+
+# The stamp holds the hashes of every input, so synthesis runs again only when their content,
+# the lane count or the tool's version changes, whatever the files' dates say.
+$(SYN_DIR)/inputs.sha256: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "lanes $(LANES)"; $(SYNTH_VERSION) | head -1; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYN_DIR)/kgen.v: $(SYN_DIR)/inputs.sha256
+	rm -f $@
+	$(SYNTHESIZE) $(SYN_DIR) $(LANES) $(SYNTH_SDC) $(addprefix -I,$(RTL_INCLUDES)) $(RTL_FILES) \
+	    2>&1 | tee $(SYN_DIR)/synth.log
+	@test -s $@
+
+# Constraints and taps before routing. The layout include points EARLY_INPUT at its placed DEF
+# (and EARLY_OUT at its own folder), otherwise the synthesized netlist is judged.
+EARLY_INPUT ?= $(SYN_DIR)/kgen.v
+EARLY_OUT ?= $(SYN_DIR)/early
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(EARLY_OUT)
+
+# sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
+
+# Layout stages in flow/flow.mk add themselves to ci and all.
+ci: bench early
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+clean-syn:
+	rm -rf $(SYN_DIR)
