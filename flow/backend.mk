@@ -1,0 +1,110 @@
+# Layout targets of Kanab-KGEN from the clock tree to the hand-off views, included by the top Makefile
+
+BACKEND_DIR := $(BUILD)/backend
+BACKEND_HOOKS ?= tools/hooks
+BACKEND_ENV = FLOW_BUILD=$(BACKEND_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(BACKEND_HOOKS)
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/backend.mk $(wildcard $(BACKEND_HOOKS)/*.tcl)
+BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+# The ECO stage runs only when ROUTED_STAGE names it (make finish ROUTED_STAGE=8_eco)
+ROUTED_STAGE ?= 8_detail_route
+
+# Each stage runs from the database of the one before, in a session of its own
+define backend_stage
+	@mkdir -p $(BACKEND_DIR)
+	@test -n "$(PNR)" || { echo "PNR is not set: the tools include gives the place-and-route command" >&2; exit 1; }
+	$(BACKEND_ENV) $(2) $(PNR) $< > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -30 $(BACKEND_DIR)/$(1).log; exit 1; }
+	@grep -E "^(cts:|route:|finish:|worst slack|tns|Design area)" $(BACKEND_DIR)/$(1).log || true
+endef
+
+.PHONY: cts global-route detail-route eco finish gds pictures views clean-backend
+
+cts: $(BACKEND_DIR)/6_cts.odb
+global-route: $(BACKEND_DIR)/7_global_route.odb
+detail-route: $(BACKEND_DIR)/8_detail_route.odb
+eco: $(BACKEND_DIR)/8_eco.odb
+finish: $(BACKEND_DIR)/kgen.def $(BACKEND_DIR)/kgen.gds pictures
+gds: $(BACKEND_DIR)/kgen.gds
+pictures: $(BACKEND_DIR)/kgen.png $(BACKEND_DIR)/kgen_congestion.png
+
+# The placed database is copied, so that the placement folder is only read
+$(BACKEND_DIR)/5_detail_place.odb: $(FLOW_DIR)/5_detail_place.odb
+	@mkdir -p $(BACKEND_DIR)
+	cp $(FLOW_DIR)/floorplan_plan.tcl $(BACKEND_DIR)/
+	cp $< $@
+
+$(BACKEND_DIR)/6_cts.odb: flow/6_cts.tcl $(BACKEND_DIR)/5_detail_place.odb $(FLOW_SDC) $(BACKEND_COMMON)
+	$(call backend_stage,6_cts)
+
+$(BACKEND_DIR)/7_global_route.odb: flow/7_global_route.tcl $(BACKEND_DIR)/6_cts.odb $(FLOW_SDC) $(BACKEND_COMMON)
+	$(call backend_stage,7_global_route)
+
+$(BACKEND_DIR)/8_detail_route.odb: flow/8_detail_route.tcl $(BACKEND_DIR)/7_global_route.odb $(FLOW_SDC) $(BACKEND_COMMON)
+	$(call backend_stage,8_detail_route)
+
+$(BACKEND_DIR)/8_eco.odb: flow/8_eco.tcl $(BACKEND_DIR)/8_detail_route.odb $(FLOW_SDC) $(BACKEND_COMMON)
+	$(call backend_stage,8_eco)
+
+# Final database, DEF and netlist, written before any extraction
+$(BACKEND_DIR)/kgen.def: flow/9_finish.tcl $(BACKEND_DIR)/$(ROUTED_STAGE).odb $(FLOW_SDC) $(BACKEND_COMMON)
+	$(call backend_stage,9_finish,ROUTED_STAGE=$(ROUTED_STAGE))
+
+# GDS from the DEF, with the cells' own layouts as instances; the SRAMs stay black boxes
+$(BACKEND_DIR)/kgen.gds: flow/gds_merge.py $(BACKEND_DIR)/kgen.def
+	$(PYTHON_EXE) flow/gds_merge.py --def $(BACKEND_DIR)/kgen.def --tech $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(FLOW_LEFS)) \
+	    $(foreach vt,R L SL,--gds $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --output $@ > $(BACKEND_DIR)/gds_merge.log 2>&1 || { tail -20 $(BACKEND_DIR)/gds_merge.log; exit 1; }
+	@tail -3 $(BACKEND_DIR)/gds_merge.log
+
+# The viewer draws from the DEF, since it cannot read the router's database
+$(BACKEND_DIR)/kgen.png: $(BACKEND_DIR)/kgen.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1 || { tail $(BACKEND_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+$(BACKEND_DIR)/kgen_congestion.png: $(BACKEND_DIR)/kgen.def flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
+	    openroad -no_init -no_splash -exit -threads 4 flow/congestion_picture.tcl > $(BACKEND_DIR)/congestion_picture.log 2>&1 \
+	    || { tail $(BACKEND_DIR)/congestion_picture.log; exit 1; }
+	@test -s $@
+
+# Hand-off views: abstract, timing views by corner, parasitics, netlist and the mode constraints
+VIEWS_DIR := $(BACKEND_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEWS := $(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/kgen.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kgen_$(corner).lib) \
+    $(VIEWS_DIR)/kgen.gds $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef: flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	$(BACKEND_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# The timing views take a copy of the functional constraints without the driving cell, which
+# would otherwise be counted into every arc of the model. Each corner is written in a session
+# of its own, because with several corners loaded every view gets the slow clock-to-output.
+$(VIEWS_DIR)/view.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS_DIR)/kgen_%.lib: flow/views.tcl $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/view.sdc $(BACKEND_COMMON)
+	$(BACKEND_ENV) VIEW=timing VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/view.sdc $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/kgen.v: $(BACKEND_DIR)/kgen.def
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BACKEND_DIR)/kgen.v $@
+
+$(VIEWS_DIR)/kgen.gds: $(BACKEND_DIR)/kgen.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+clean-backend:
+	rm -rf $(BACKEND_DIR)
