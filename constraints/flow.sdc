@@ -63,8 +63,14 @@ set_output_delay {*}$ctrl_outside -min 0 $control_out
 # the clock gates stay clocked. The scan ports take the tester's 40% share of the core period, which
 # is stricter than shift at 100 MHz.
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+
+# scan_en changes only in shift, where it has the 10 ns tester period less the tester's 40%. Timed
+# at the core period it would make repair race 24,000 scan-enable pins against 1.176 ns, which no
+# mode asks for, so its setup is bounded by the shift budget instead. Hold stays at the core clock.
+set shift_enable_budget [expr {10000 - 0.4 * 10000}]
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_max_delay $shift_enable_budget -from [get_ports scan_en]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
@@ -75,5 +81,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # own domain. One core period bounds that wire, so the synchronizer stays beside its pin. Hold is not
 # checked because the synchronizer resolves whatever edge arrives.
 set reset_pins [get_ports {core_rst_n ctrl_rst_n}]
+
+# The placer's timer leaves a port without an input delay unconstrained, whatever the max delay
+# says, so each reset pin gets a zero delay on its own domain's clock.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ctrl_clk [get_ports ctrl_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from $reset_pins
 set_false_path -hold -from $reset_pins
