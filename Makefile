@@ -10,7 +10,8 @@ SIGNOFF_CONFIG := signoff/kgen.toml
 SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+include flow/backend.mk
 
 # RTL as design.json lists it
 DESIGN_LIST = import json; design = json.load(open("design.json"))
@@ -57,11 +58,35 @@ early: $(EARLY_INPUT)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
 
-# Layout stages in flow/flow.mk add themselves to ci and all.
-ci: bench early
+# Continuous integration: the model's tests, the bench with mutants, the flow through global
+# placement with its floorplan, scan and equivalence checks, and the early sign-off run on the
+# placed design. Each sign-off run writes to its own folder, since a run empties it first.
+CI_DIR := $(BUILD)/ci
+CI_CORES ?= 8
+
+.PHONY: model-test ci-function ci-layout
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci-layout:
+	$(MAKE) global-place
+	$(MAKE) flow-check FLOW_CHECK_STAGE=4_global_place
+	$(MAKE) flow-check-case
+	$(MAKE) equiv EQUIV_STAGE=4_global_place
+	$(MAKE) fourstate
+	$(MAKE) scan-shift SCAN_STAGE=4_global_place
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/4_global_place.def --out $(CI_DIR)/early
+
+ci: model-test ci-function ci-layout
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 clean-syn:
 	rm -rf $(SYN_DIR)
+
+include verify.mk
