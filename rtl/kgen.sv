@@ -284,7 +284,7 @@ module kgen #(
     .read_data   (support_read_data)
   );
 
-  // column bus
+  // Column bus. Identity column r of the I tiles has its one in row r, so in word r / 64.
   logic [9:0]  identity_row;
   logic [63:0] identity_data;
 
@@ -323,7 +323,7 @@ module kgen #(
     end
   end
 
-  // matrix tiles, [tile][band]
+  // matrix tile signals, [tile][band]
   logic [2:0]        tile_read_enable [6];
   logic [2:0]        tile_write_enable [6];
   logic [2:0][7:0]   tile_address [6];
@@ -432,6 +432,7 @@ module kgen #(
     end
   end
 
+  // matrix memories, band b of tile t
   kgen_sram_256x256 u_band0_tile0 (
     .clock       (core_clk),
     .read_enable (tile_read_enable[0][0]),

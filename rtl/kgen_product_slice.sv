@@ -107,8 +107,10 @@ module kgen_product_slice #(
 
   for (genvar band = 0; band < 3; band++) begin : gen_band
     always_ff @(posedge gated_clock) begin
-      sum_first[band] <= (data_first ? 256'd0 : sum_first[band]) ^ (tile_read_data[band] & {256{select_first[band]}});
-      sum_second[band] <= (data_first ? 256'd0 : sum_second[band]) ^ (tile_read_data[band] & {256{select_second[band]}});
+      sum_first[band] <= (data_first ? 256'd0 : sum_first[band])
+                         ^ (tile_read_data[band] & {256{select_first[band]}});
+      sum_second[band] <= (data_first ? 256'd0 : sum_second[band])
+                          ^ (tile_read_data[band] & {256{select_second[band]}});
     end
   end
 

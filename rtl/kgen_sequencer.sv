@@ -74,7 +74,6 @@ module kgen_sequencer #(
   localparam int ROWS = 768;
   localparam int KEY_COLUMNS = 2720;
   localparam int BATCHES = KEY_COLUMNS / 2;
-  localparam int IDENTITY_WORDS = ROWS * 12;
   localparam logic [5:0] ROUND_TILES = 6'((1 << LANES) - 1);
 
   typedef enum logic [2:0] {
@@ -102,16 +101,16 @@ module kgen_sequencer #(
   end
 
   // fill progress
-  logic [13:0] identity_count;
   logic [3:0]  identity_word;
   logic [9:0]  identity_column;
   logic        identity_done;
   logic        fill_done;
 
-  assign identity_done = identity_count == 14'(IDENTITY_WORDS);
+  assign identity_done = identity_column == 10'(ROWS);
   assign fill_done = tail_valid && tail_fill && tail_word == 4'd11 && tail_column == 11'(ROWS - 1);
 
-  // pass progress
+  // Pass progress. Commands are registered and act one cycle later, so a memory access in pass cycle c is decided
+  // in cycle c - 2: the pivot read in cycle 2 and the lane reads in cycles 12, 14, .. PASS_CYCLES - 2.
   logic [10:0] pass_cycle;
   logic        pass_end;
   logic [10:0] lane_step;
@@ -134,9 +133,11 @@ module kgen_sequencer #(
   assign batch_start = phase == PRODUCT && (!batch_active || batch_address == 8'd255)
                        && batches_started != 11'(BATCHES) && pairs_received != batches_started && space;
 
-  // evaluator requests
+  // Evaluator requests. The registered request is masked with column_ready, which it never meets low after reset,
+  // so that a random power-up state cannot present a request to a busy evaluator.
   logic [11:0] request_count;
   logic        request_allowed;
+  logic        request_pending;
 
   always_comb begin
     request_allowed = 1'b0;
@@ -149,20 +150,20 @@ module kgen_sequencer #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      column_request <= 1'b0;
+      request_pending <= 1'b0;
     end else begin
-      column_request <= request_allowed && column_ready && !column_request;
+      request_pending <= request_allowed && column_ready && !request_pending;
     end
   end
+
+  assign column_request = request_pending && column_ready;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       request_count <= 12'd0;
-    end else if (phase == LOAD) begin
+    end else if (phase == LOAD || phase == ELIMINATE) begin
       request_count <= 12'd0;
-    end else if (phase == ELIMINATE) begin
-      request_count <= 12'd0;
-    end else if (request_allowed && column_ready && !column_request) begin
+    end else if (request_allowed && column_ready && !request_pending) begin
       request_count <= request_count + 12'd1;
     end
   end
@@ -190,7 +191,8 @@ module kgen_sequencer #(
     end
   end
 
-  // column bus source: identity columns first, then the evaluator's
+  // Column bus source. The identity columns of the I tiles go first, as one-hot words, because a lane assembles
+  // both kinds of column in the same write register.
   assign source_identity = phase == FILL && !identity_done;
   assign source_fill = phase == FILL;
   assign source_word = source_identity ? identity_word : receive_word;
@@ -207,15 +209,12 @@ module kgen_sequencer #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      identity_count <= 14'd0;
       identity_word <= 4'd0;
       identity_column <= 10'd0;
     end else if (phase == LOAD) begin
-      identity_count <= 14'd0;
       identity_word <= 4'd0;
       identity_column <= 10'd0;
     end else if (source_identity) begin
-      identity_count <= identity_count + 14'd1;
       identity_word <= identity_word == 4'd11 ? 4'd0 : identity_word + 4'd1;
       if (identity_word == 4'd11) begin
         identity_column <= identity_column + 10'd1;

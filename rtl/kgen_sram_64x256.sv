@@ -17,7 +17,7 @@ module kgen_sram_64x256 (
     .ce_in  (read_enable | write_enable)
   );
 
-  // single port: one access a cycle
+  // one access a cycle
   always_ff @(posedge clock) begin
     if (read_enable) begin
       assert (!write_enable);
