@@ -97,3 +97,25 @@ gives x.
 
 Not yet run: equivalence with the RTL, gate-level simulation, and any timing with placed wires.
 The slack figures above are estimates and say nothing of hold.
+
+Second synthesis, after the lane rework
+---------------------------------------
+
+The lane now picks the two bits that the mask can select (w[p] and w[q]) with 256:1 selects in
+place of the AND and 256-input XOR tree, one mask unit searches for q for all three channels, and
+the identity columns travel over the column bus. Both lane counts were synthesized again from
+commit 9abbede with ``make synth`` and ``make synth LANES=6 SYN_DIR=build/syn/lanes6``:
+
+======  =======  ======  =========  ===============  ===========
+Lanes   Cells    Flops   Cell area  Worst slack,     TNS, ideal
+                         (um2)      ideal (ps)       (ps)
+======  =======  ======  =========  ===============  ===========
+3       91,571   23,551  13,254     -250.0           -20,073
+6       120,167  28,498  16,858     -134.0           -11,373
+======  =======  ======  =========  ===============  ===========
+
+Three lanes stay nearer the planned 48,000 cells, so LANES remains 3. The ideal-clock slack of
+the three-lane netlist is worse than before because synthesis leaves the high-fanout select and
+pivot nets unbuffered; placement with repair closes it (``runs/placement.rst``). The count is
+still 1.9 times the planned figure for the reasons given above, and the design is neither padded
+nor cut to reach it.
