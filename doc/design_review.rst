@@ -5,7 +5,8 @@ Kanab-KGEN design review
 The plan was reviewed before design work by working concrete cases through the requirements and the
 plan, recomputing its budgets and looking for the design's own hazards. Each row is a fault shown by
 a failing case, and the plan was changed as the row says. Rows R1 to R13 come from the first review,
-and Z1 to Z3 from a second reading of the plan.
+and Z1 to Z3 from a second reading of the plan. C1 and C2 review two changes that came with the RTL,
+the lane's parity by selects and the cell count.
 
 Testbench runs are named by their ``+test=`` name (workload, retry, format, backpressure, resets,
 regs), and flow runs by their stage. The zeroization testbench belongs to the planned ECO and is not
@@ -26,7 +27,7 @@ built yet, so the rows that rely on it are open until then.
        gives 254 clashes per tile and pass.
      - high
      - The write register holds w' one more cycle, so a column is written at read + 5. Reads take
-       odd cycles and writes even ones, and the pass stays at 1,036 cycles.
+       even cycles and writes odd ones, and the pass stays at 1,036 cycles.
      - The SRAM wrapper's assertion that no cycle both reads and writes, in every run. The workload
        run compares the key with the model and prints the pass length.
    * - R2
@@ -148,3 +149,33 @@ built yet, so the rows that rely on it are open until then.
      - Four-phase request and acknowledge levels for the start and for each event, and START refused
        with SLVERR while the core is in reset.
      - The resets run (a reset in each cycle of the start and event transfers) and the regs run.
+   * - C1
+     - The lane forms b with two 256:1 selects per band, at p mod 256 and q mod 256, in place of an
+       AND with a 768-bit mask and a 256-input XOR tree, and only mask unit 0 searches for q. Worked
+       case: pass 255 with v[255] = 0 and the first one below in row 300, so q = 300 and the add flag
+       is set, and a word with ones in rows 5, 255 and 300. The plan's m = onehot(255) | onehot(300)
+       gives b = parity(w & m) = 0. The lane takes w[p] = 1 from bit 255 of band 0 and w[q] = 1 from
+       bit 44 of band 1, so b = 0, and R3 clears row 255 and keeps rows 5 and 300, the same word. Two
+       hazards were traced: a bit taken from the wrong band, because the other bands' selects pick rows
+       44, 511, 556 and 767, and a new p or q reaching the last words of the previous pass.
+     - none
+     - No fault found. R2 takes w[p] from band p[9:8] and w[q] from band q[9:8]. The new p reaches
+       the lanes in cycle 3 and q in cycle 12, after the previous pass's last word has left R2
+       (cycle 0) and R3 (cycle 1), and the channel copy of v changes only in cycle 6.
+     - The workload run compares the whole key with the model. During RTL bring-up the matrix after
+       the fill and after pass 300 was compared word for word with the model's dump
+       (``kgen_model.py --after-pass``), and full keys with three, six and two lanes with the model's
+       key. These bring-up checks are not part of the testbench.
+   * - C2
+     - Synthesis gives 91,571 cells with three lanes against about 48,000 planned and 60,000
+       estimated per bit (120,167 with six lanes, and 120,407 and 158,571 on the first RTL draft).
+       The 23,551 flops agree with the estimate, and the rest is about twice as large.
+     - medium
+     - No padding or cut. The only usable flops, DFFHQN and its scan twin SDFH, have a QN output and
+       no enable pin, so each register needs an inverter or an inverting gate (11,912 inverters) and a
+       multiplexer wherever it holds its value. LANES stays at 3, the nearer count. The
+       specification's ceiling for the synthesized netlist is 1.5 times 96,000 cells. The outline is
+       sized from the synthesized area (14,071 um2 of cells, near the 14,000 um2 estimate), so the
+       floorplan holds.
+     - The synthesis runs and their record, the sign-off cell count, and the placement run (53% at
+       the floorplan, 55% after placement).

@@ -60,7 +60,8 @@ output stream, ``irq`` and scan on the south edge.
 
 Outputs are quiet when they carry nothing: ``m_axis_tdata`` and ``m_axis_tlast`` are 0 while
 ``m_axis_tvalid`` is 0, ``s_axil_rdata`` and ``s_axil_rresp`` are 0 while ``s_axil_rvalid`` is 0, and
-``s_axil_bresp`` is 0 while ``s_axil_bvalid`` is 0.
+``s_axil_bresp`` is 0 while ``s_axil_bvalid`` is 0. The registers behind these outputs are reset, so
+this holds as soon as their domain has been reset, whatever the state at power-up.
 
 Input frame
 ===========
@@ -152,8 +153,8 @@ STATUS (0x04)
 ====  ============  ==============================================================================
 Bit   Name          Description
 ====  ============  ==============================================================================
-0     BUSY          1 from the write response of an accepted START until the candidate ends (the
-                    core is busy or a start is still on its way to the core)
+0     BUSY          1 from an accepted START until just after the candidate ends (the core is
+                    busy, or a start is on its way to the core or still acknowledged by it)
 1     KEY_DONE      the last finished candidate produced its key
 2     RETRY         the last finished candidate ended with a rank failure
 3     FORMAT_ERROR  the last finished candidate ended with a format error
@@ -161,8 +162,15 @@ Bit   Name          Description
 ====  ============  ==============================================================================
 
 KEY_DONE, RETRY and FORMAT_ERROR are set when a candidate ends and cleared when the core takes the
-next start, at most two control cycles after the write response of the START, and by a core reset.
-At most one of them is 1.
+next start, and by a core reset. At most one of them is 1.
+
+The core takes an accepted START within one core cycle of the edge that writes it. A STATUS read
+whose address handshake falls on any later edge returns BUSY = 1 with the three result bits 0, and
+CANDIDATES has already counted the new candidate. At the end of a candidate the core sets the result
+bit one core cycle before it drops its acknowledge of the start, and BUSY falls with that
+acknowledge. One STATUS read can therefore return the result bit with BUSY still 1. The end event
+reaches IRQ_STATUS only after BUSY has fallen, so a host that waits for the event, or polls until
+BUSY = 0, reads a settled STATUS.
 
 IRQ_STATUS (0x08) and IRQ_ENABLE (0x0C)
 ---------------------------------------
@@ -210,11 +218,16 @@ effect.
 AXI4-Lite transactions
 ----------------------
 
-Write address and write data may arrive in either order or together, and the write is performed when
-both have arrived. The slave takes one write and one read at a time, so a new address is accepted
-only after the response of the previous transaction of its kind has been taken. ``bvalid`` and
-``rvalid``, with their response and data, hold until ``bready`` and ``rready``. A master must not rely
-on a ready being high before it asserts valid.
+Write address and write data may arrive in either order or together. The write takes effect on the
+clock edge that completes the later of the two handshakes, and ``bvalid`` rises in the next cycle. A
+read samples the register on the edge of its address handshake, and ``rvalid`` rises in the next
+cycle with that value.
+
+The slave takes one write and one read at a time. ``awready`` and ``wready`` are low from the edge
+that completes a write until its response has been taken (``awready`` also while an address waits
+for its data, and ``wready`` while data waits for its address), and ``arready`` is low while
+``rvalid`` is high. ``bvalid`` and ``rvalid``, with their response and data, hold until ``bready``
+and ``rready``. A master must not rely on a ready being high before it asserts valid.
 
 Candidate flow
 ==============
@@ -222,7 +235,8 @@ Candidate flow
 1. START accepted. The core becomes busy, CANDIDATES increases by one, the result bits clear and
    ``s_axis_tready`` rises.
 2. Load, the 1,185 beats of the frame.
-3. Fill, columns 0..767 of H into the matrix. About 65,300 cycles.
+3. Fill, the 768 identity columns of the I half into the matrix and then columns 0..767 of H.
+   About 67,700 cycles.
 4. Eliminate, 768 passes of 3,072/LANES + 12 cycles. A rank failure at pass p ends the candidate at
    the end of pass p with RETRY, FAIL_PIVOT = p and one RETRY event, with no output beat.
 5. Product, 1,360 batches of 256 cycles with two key columns each, streamed in order.

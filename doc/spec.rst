@@ -25,21 +25,23 @@ Data flow
    s_axis --> loader --> polynomial SRAM (64x21)
                     \--> support SRAM (2048x39)
                               |
-                          evaluator  (one H column every 85 cycles)
+                          evaluator  (one H column every 76 cycles)
                               |
                          column bus  (64 bits, registered through the channels)
                           /        \
-      fill: A tiles (18 x 256x256)   product: h vectors to the slices
+      fill: I, then A tiles          product: h vectors to the slices
                  |                              |
          lanes + mask units  <----->   product slices (A^-1 tiles)
          (elimination)                          |
                                        reduction chain --> staging SRAM (64x256) --> m_axis
 
 A candidate runs through four phases. The loader writes the frame into the polynomial and support
-SRAMs. The evaluator then produces columns 0..767 of H, which fill the A half of the matrix SRAMs
-while each lane writes identity columns into its I half. The lanes eliminate in 768 pivot passes,
-after which the I half holds A^-1. Finally the evaluator regenerates columns 768..3487, two per
-batch, the product slices multiply them by A^-1, and the key streams out through the staging SRAM.
+SRAMs. The column bus then fills the matrix SRAMs, first with the 768 identity columns of the I half
+as one-hot words and then with columns 0..767 of H from the evaluator for the A half. Both kinds of
+column are assembled in the same write register of a lane, so they follow each other on the bus
+rather than travelling side by side. The lanes eliminate in 768 pivot passes, after which the I half
+holds A^-1. Finally the evaluator regenerates columns 768..3487, two per batch, the product slices
+multiply them by A^-1, and the key streams out through the staging SRAM.
 
 Field and column format
 =======================
@@ -64,20 +66,20 @@ host draws it, has no root in the field.
 Elimination
 ===========
 
-Pass p (p = 0..767) uses the pivot column v, which is column p as it stands after pass p-1. Every
-column word w of [A | I] (1,536 columns) is rewritten as follows.
+Pass p (p = 0..767) uses the pivot column v, which is column p as it stands after pass p-1. Let q
+be the first row below p with v[q] = 1. Every column word w of [A | I] (1,536 columns) is rewritten
+as follows.
 
-1. The add mask a is the one-hot of the first row r > p with v[r] = 1, and is used only if
-   v[p] = 0. Otherwise a = 0.
+1. The add mask a is onehot(q) when v[p] = 0, and 0 otherwise.
 2. The row mask is m = a | onehot(p).
 3. The new row p of the column is b = parity(w & m).
 4. w'[p] = b, and w'[r] = w[r] ^ (v[r] & b) for every r != p.
 
 If v[p] = 0 and no row below p has v[r] = 1, the matrix is singular and the candidate ends with a
-rank failure at pivot p. Adding row r into row p when v[p] = 0 replaces a row swap, so that every
+rank failure at pivot p. Adding row q into row p when v[p] = 0 replaces a row swap, so that every
 column takes the same path in every pass and the timing does not depend on the key. Since m has at
-most two ones, b is simply w[p] ^ w[r]. We still build it as an AND with m and a parity tree,
-because that selects the two bits with no 768-way multiplexer.
+most two ones, b is w[p] ^ w[q] when v[p] = 0 and w[p] otherwise, and this is how the lanes compute
+it.
 
 A small example with four rows, pass 0, v = 0110 (row 0 on the right):
 
@@ -90,7 +92,8 @@ Column w    w & m     b      w'
 1111        0011      0      1110
 ==========  ========  =====  ==========
 
-Here v[0] = 0 and the first one below is row 1, so m = 0011, and every column with b = 1 adds v into rows 1 to 3.
+Here v[0] = 0 and the first one below is row 1, so q = 1 and m = 0011, and every column with
+b = 1 adds v into rows 1 to 3.
 
 When all 768 passes succeed, columns 0..767 hold I and columns 768..1535 hold A^-1. Key column j
 (j = 0..2719) is A^-1 times H column 768 + j, which is the XOR of the A^-1 columns selected by the
@@ -104,58 +107,84 @@ columns 256t..256t+255 of [A | I] at addresses 0..255, and band b (0..2) holds r
 A column word is the three band macros of one tile read at one address. Tiles 0 to 2 hold A and
 tiles 3 to 5 hold I, which becomes A^-1. Tile t belongs to lane t mod LANES.
 
-LANES is a parameter of 2, 3 or 6, and 3 is the planned value. A lane reads and rewrites one column
-every two cycles, so the 1,536 columns of a pass take 3,072/LANES cycles, and with the 12-cycle
-pivot turnaround a pass takes 3,072/LANES + 12 cycles (1,036 with three lanes, 524 with six). Each
-lane works its tiles in increasing order, so its A tiles come before its I tiles.
+LANES is a parameter of 2, 3 or 6, and the block is built with three (see Size). A lane reads and
+rewrites one column every two cycles, so the 1,536 columns of a pass take 3,072/LANES cycles, and
+with the 12-cycle pivot turnaround a pass takes 3,072/LANES + 12 cycles (1,036 with three lanes, 524
+with six). Each lane works its tiles in increasing order, so its A tiles come before its I tiles.
 
 Lane pipeline
 -------------
 
-The tiles are single-port, so reads and writes of one lane must never fall in the same cycle.
+The tiles are single-port, so reads and writes of one lane must never fall in the same cycle. A
+lane reads a column in every even cycle of the pass from cycle 12 on (12, 14, ... 3,072/LANES + 10),
+and the stages below are counted from a read in cycle t.
 
-=====  =============================================================================
-Stage  Work
-=====  =============================================================================
-R0     address, chip enable and write enable registered beside the tile
-R1     read data captured, AND with m and a 256-input XOR tree per band beside each band macro
-R2     the three band parities combined into b, and b registered once per band
-R3     b fanned out over the 256 bits of each band, w' formed into the write register
-R4     w' held in the write register
-W      w' written back, five cycles after its read
-=====  =============================================================================
+=====  ======  ==========================================================================
+Stage  Cycle   Work
+=====  ======  ==========================================================================
+R0     t       address and enables, registered beside each band macro, present the read
+R1     t + 1   read data of the tile's three band macros; per band, 256:1 selects take the
+               bits at p mod 256 and q mod 256; the whole word goes into the read register
+R2     t + 2   b formed from w[p] of band p[9:8] and, with the add flag, w[q] of band q[9:8];
+               b registered once per band
+R3     t + 3   onehot(p) decoded per band; w'[p] = b and w'[r] = w[r] ^ (v[r] & b) formed into
+               the write register
+R4     t + 4   w' held while the write enable and address are registered
+W      t + 5   w' written back
+=====  ======  ==========================================================================
 
-A lane reads a column in every odd cycle of the pass (1, 3, 5 ...), so a write at read + 5 falls
-in an even cycle (6, 8, 10 ...) and never meets a read. With a write at read + 4, column c would be
-written in the read slot of column c + 2, which is why the write register holds w' one cycle more.
+Writes therefore fall in odd cycles and never meet a read. With a write at read + 4, column c would
+be written in the read slot of column c + 2, which is why R4 holds w' one cycle more. Note that the
+last read of a pass is written in cycle 3 of the next pass.
+
+For example, take pass 255 with v[255] = 0 and the first one below it in row 300, so q = 300 and the
+add flag is set. A column word with ones in rows 5, 255 and 300 gives w[p] = 1 from bit 255 of band
+0 and w[q] = 1 from bit 44 of band 1, so b = 0. R3 clears row 255 and keeps rows 5 and 300. The
+selects of the other bands pick rows 44, 511, 556 and 767, and R2 ignores them.
+
+R1 is the longest stage, with the SRAM clock-to-output ahead of the 256:1 select. After placement
+the select reaches its register at about 990 ps at the slow corner with ideal clocks.
+
+Mask units
+----------
+
+Each lane channel has a mask unit, which keeps the channel's copy of v for the R3 stage of its
+lanes. Only mask unit 0 searches for q, in three register stages: the 16-row groups with a one below
+p, the first such group, and the first row of that group below p. It also takes v[p] and flags a
+rank failure when v[p] = 0 and no row below p has a one. The other two units copy p, q and the add
+flag from unit 0, so the lanes receive two 10-bit indices and a flag rather than 768-bit masks, and
+each lane decodes onehot(p) itself.
 
 Pivot turnaround
 ----------------
 
-Twelve cycles run from the read of the next pivot column to the first read of the pass.
+A pass starts with 12 cycles before its first lane read, and the pivot path uses ten of them.
+Cycles are counted from the start of the pass.
 
-==========================================================  ======
-Step                                                        Cycles
-==========================================================  ======
-pivot column read from its A tile                           1
-read data captured                                          1
-hop to the central pivot register                           1
-hop to each lane channel                                    1
-prefix OR per band and carry between the bands              3
-mask registers (a, m, onehot(p) and v)                      1
-two fan-out register levels to the lane bits                2
-first read of the pass issued                               1
-spare                                                       1
-**total**                                                   **12**
-==========================================================  ======
+========  ================================================================
+Cycle     Step
+========  ================================================================
+0, 1      spare, while the previous pass's last words pass R2 and R3
+2         pivot column read from its A tile
+3         read data captured in the lane's read register
+4         central pivot register
+5         copy in each channel's mask unit
+6 to 8    search for q in mask unit 0
+9         mask registers (p, q, add flag, rank failure)
+10, 11    two fan-out register levels to the lanes
+12        first lane read of the pass
+========  ================================================================
 
-Column p + 1 is written during pass p while its lane works its A tile, at most 528 cycles into the
-pass, so with three lanes it has been in its tile for at least about 508 cycles when pass p + 1
-opens. The
-last I-tile writes of a pass land about five cycles into the next turnaround. They go to I tiles
-while the pivot is read from an A tile, and the lane masks change only from turnaround cycle 8, after
-those writes have left R3. With six lanes this slack is gone and the pivot has to be forwarded from
-the write register.
+The pass index advances in cycle 0 and p skips the search, so the lanes see the new p from cycle 3
+and the new q and add flag from cycle 12. The previous pass's last word leaves R3 in cycle 1, before
+p changes, and the channel copy of v changes only in cycle 6.
+
+With three lanes, column p + 1 is written during pass p while its lane works its A tile, in cycle
+527 at the latest, so it has been in its tile for 511 cycles when pass p + 1 reads it. The last two
+I-tile writes of a pass land in cycles 1 and 3 of the next pass, in I tiles, while the pivot is read
+from an A tile. With six lanes each lane has one tile, and its last column (address 255) is written
+in cycle 3 of the next pass, after the pivot read. When p mod 256 = 255, the central register
+therefore takes the pivot from that lane's write register, which holds it from cycle 2 to cycle 15.
 
 Product
 =======
@@ -183,17 +212,18 @@ Phase          Work                                                    Cycles
 =============  ======================================================  ===========
 load           22 polynomial beats (three cycles each), 1,163 support  about 1,250
                beats
-fill           768 columns at about 85 cycles each                     about 65,300
+fill           768 identity columns at 12 cycles, then 768 H columns   about 67,700
+               at 76 cycles
 eliminate      768 passes of 1,036 cycles                              795,648
 product        1,360 batches of 256 cycles                             348,160
-**total**      full-rank candidate                                     about 1,210,000
+**total**      full-rank candidate                                     about 1,213,000
 =============  ======================================================  ===========
 
-At 850.3 MHz a full-rank candidate takes about 1.42 ms. A rank failure at pivot p ends the candidate
+At 850.3 MHz a full-rank candidate takes about 1.43 ms. A rank failure at pivot p ends the candidate
 after (p + 1) x 1,036 elimination cycles. For a random A, column c lies in the span of the columns
 before it with probability 2^(c - 768), so failures come almost always in the last few pivots (the six
 failures met while generating the test cases were at pivots 764 to 767). A failed candidate therefore
-costs about 862,000 cycles, and a key of 3.5 candidates on average about 3.4 million cycles or 4.0 ms.
+costs about 864,000 cycles, and a key of 3.5 candidates on average about 3.4 million cycles or 4.0 ms.
 
 Memories
 ========
@@ -201,6 +231,13 @@ Memories
 Every memory is a single-port macro with one access a cycle. Read data is valid only in the cycle
 after the read, because the macro model drives X otherwise. Each is used behind its own wrapper
 (``kgen_sram_*``), whose chip enable is read enable OR write enable.
+
+The enables of every memory are kept exclusive by construction, so that they stay exclusive from a
+random power-up state. The loader and the evaluator share the polynomial and support SRAMs by
+phase, each memory taking the loader's write enable only during the load and the evaluator's read
+enable only outside it. A lane's write enable masks its read enable in the same cycle. The
+sequencer's column request to the evaluator is likewise masked with the evaluator's
+``column_ready``.
 
 ===========================================  =====================  =====  =============  ==========
 Use                                          Macro                  Count  Size (um)      Area (um2)
@@ -225,16 +262,17 @@ core clock   ``core_clk``  1.176 ns (850.3 MHz)  everything but the register fil
 control      ``ctrl_clk``  2.352 ns (425.2 MHz)  AXI4-Lite, register file, ``irq``
 ===========  ============  ====================  ===============================================
 
-Both clocks are divided outside the block from one root, and each control rising edge is aligned with
-every second core rising edge. The crossings are therefore ordinary 2:1 paths, timed by STA, and carry
-no synchronizers. No logic may depend on which core edge a control edge falls on, so every signal from
-one domain to the other is either a level held until the other side has answered (four-phase
-request and acknowledge) or a register value that is stable while it is read.
+The control clock is divided by two outside the block from the core clock's root, and each control
+rising edge is aligned with every second core rising edge. The crossings are therefore ordinary 2:1
+paths, timed by STA, and carry no synchronizers. No logic may depend on which core edge a control
+edge falls on, so every signal from one domain to the other is either a level held until the other
+side has answered (four-phase request and acknowledge) or a register value that is stable while it
+is read.
 
 At the slow corner, 1,176 ps less 35 ps of uncertainty and about 50 ps of 5% OCV leaves about
 1,090 ps of each core cycle. The SRAM clock-to-output is 218 ps at the typical corner (240 ps
-derated) and its setup 55 ps derated, which is why the read data is captured in R1 next to the macro
-and the parity tree has its own stage.
+derated) and its setup 55 ps derated. This is why R1, beside the macros, does nothing but the band
+select and the 256:1 bit selects, and b is formed in a stage of its own.
 
 Every SRAM input has a 50 ps hold time, against about 35 ps of flop clock-to-output at the fast
 corner plus 8 ps of hold uncertainty. Rather than put a delay cell on each of the 5,133 data, address
@@ -253,9 +291,10 @@ Resets
 Each reset pin is asserted low and may change at any time. It passes a two-stage synchronizer
 (``kgen_sync``, plain flops) in its own domain, and the synchronized active-high reset is then used
 as a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Control registers
-are reset, datapath registers are not. Every clock gate is forced open while its domain's reset is
-asserted (enable = enable OR reset), so that registers behind a gate see the reset edges even when
-the gate was closed or held a random state at power-up.
+are reset and datapath registers are not, except for the output-stream data register, which is reset
+so that ``m_axis_tdata`` reads 0 while ``m_axis_tvalid`` is low. Every clock gate is forced open
+while its domain's reset is asserted (enable = enable OR reset), so that registers behind a gate see
+the reset edges even when the gate was closed or held a random state at power-up.
 
 The minimum pulse is 16 core cycles on ``core_rst_n`` and 8 control cycles on ``ctrl_rst_n``. The
 tables give what each reset must cover. A pulse of L cycles at the pin gives at least L - 1 cycles of
@@ -324,58 +363,84 @@ Size
 ====
 
 The lane count moves area most. Counted per bit at minimum gates, one lane channel (a lane, its mask
-unit and the product slice of its A^-1 tile) holds about 8,500 flops and 10,700 gates, so three
-channels come to about 57,600 cells. With the loader, evaluator, sequencer, register file and staging
-we expect about 60,000 cells before hold and clock-tree buffers, and about 14,000 um2 of cells with
-scan flops (25,000 flops at 0.3645 um2 alone take 9,100 um2). The requirements plan about 48,000
-cells (Kanab-KGEN requirements, Size), so after the first synthesis LANES is set to whichever of 3
-and 6 comes nearer that figure. SRAM input hold is handled by the clock tap, but scan-shift hold
-adds buffers on top of the estimate.
+unit and the product slice of its A^-1 tile) holds about 8,500 flops and 10,700 gates. With the
+loader, evaluator, sequencer, register file and staging, that gave an estimate of about 60,000 cells
+and 14,000 um2 of cells for three lanes, against the 48,000 cells that the requirements plan
+(Kanab-KGEN requirements, Size). After the first synthesis LANES was to be set to whichever of 3 and
+6 came nearer 48,000. Synthesis at the slow corner gave the following.
+
+==========================  ========  ========  =====================
+Netlist                     Cells     Flops     Cell area (um2)
+==========================  ========  ========  =====================
+three lanes                 91,571    23,551    14,071
+six lanes                   120,167   28,498    17,676
+first RTL draft, 3 lanes    120,407   24,287    16,444
+first RTL draft, 6 lanes    158,571   29,234    20,813
+==========================  ========  ========  =====================
+
+Cell area leaves out the 21 SRAMs, which take 54,462 um2 by their Liberty models (55,279 um2 by
+their outlines), so the three-lane netlist comes to 68,533 um2 in all. The first draft's lanes
+ANDed each word with a 768-bit mask and reduced it with a 256-input XOR tree per band, and every
+mask unit searched for q. The selects of the lane pipeline and the single search took about 28,800
+cells off the three-lane count.
+
+LANES stays at 3, the count nearer 48,000. The flop count agrees with the estimate, but the rest is
+about twice as large, for two reasons that the per-bit count left out. The only flops we can use,
+DFFHQN and its scan twin SDFH, have a QN output and no enable pin. Each register's polarity is
+restored by an inverter or an inverting gate (11,912 inverters in the three-lane netlist), and every
+register that holds its value has a multiplexer in front of it. The design is neither padded nor cut
+to reach the planned figure. The specification's ceiling for the synthesized netlist is 1.5 times
+96,000 cells, buffers and ties aside, which both lane counts meet. After placement, with timing
+repair, taps and the scan swap, the three-lane design holds 117,724 cells.
 
 Outline
 -------
 
-Utilization counts the standard-cell area plus the macro area over the core area:
+Utilization counts the standard-cell area plus the macro outlines over the core area, and the core
+sits 2.16 um inside the die on every side. The floorplan script solves for the die height h and
+rounds it to two rows (0.54 um), so that the width keeps the ratio of 1.2 exactly:
 
 .. code-block:: text
 
-   core area = (55,279 + 14,000) / 0.53 = 130,700 um2
-   height    = sqrt(130,700 / 1.2)      = 330 um
-   width     = 1.2 x 330                = 396 um
+   core area    = (14,071 + 55,279) / 0.53 = 130,850 um2
+   die height   = h with (1.2 h - 4.32) (h - 4.32) = 130,850, so 334.17 um, rounded to 334.26 um
+   die          = 401.112 x 334.26 um
+   utilization  = 69,350 / (396.792 x 329.94) = 53.0%
 
-The die is about 400 x 333 um. The outline is fixed at RTL freeze from the synthesized area, and every
-coordinate below scales with it.
+The outline is fixed at RTL freeze from the synthesized area, and every coordinate below scales with
+it. Placement brings the utilization to 55%, and the placed design meets setup at the slow corner
+with +111.6 ps of slack on ideal clocks and estimated wires.
 
 Floorplan
 =========
 
+.. image:: images/kgen_placed.png
+   :width: 60%
+
 The matrix takes the east part of the core, from x = 70 um to the east core edge, as three lane
 groups. Each group is [tile k mirrored (MY, pins east) | lane channel | tile k + 3 (R0, pins west)],
 so a tile and its A^-1 partner face one channel, and every tile's 768 bits of read and write data
-stay inside that channel. Six macro columns take 199.5 um, which leaves three channels of about 42 um.
-The three bands are stacked with band 0 at the bottom, from y = 45 um up to the lower edge of the
-keep-out at y = 297 um, so the east tile column runs flush with the east core edge below the
-keep-out.
-
-A channel is 42 x 252 = 10,600 um2 and holds the lane, its mask unit and one product slice, about
-4,300 um2 of cells, or about 41% before scan growth and the ECO.
+stay inside that channel. Six macro columns take 199.5 um, which leaves three channels of 43.12 um.
+The three bands are stacked with band 0 at the bottom, from y = 46.2 um up to y = 298.2 um, just
+under the keep-out, so the east tile column runs flush with the east core edge below the keep-out.
+A channel of 43.12 x 252 um holds the lane, its mask unit and one product slice.
 
 Two lanes would put a lane's third tile in another channel, with about 1,280 wires per band crossing
 abutting macros where only M6 runs horizontally, so LANES = 2 needs a different floorplan.
 
 Other regions:
 
-* Keep-out: the north-east 36 x 36 um of the die (x 364..400, y 297..333 in the first cut), with no
-  cells or macros and routing blockages on M1 to M5, supply straps included.
-* West strip (x < 70 um): the register file and AXI4-Lite pins in the north, the input-stream pins
-  and loader at mid height, the support SRAM upright at x = 8 um (MY, pins east) with the polynomial
-  SRAM beside it, and the evaluator between them and the first lane group. The clock and reset pins
-  are at mid height.
-* South strip (y < 45 um): the staging SRAM in the south-west corner, the reduction chain along the
-  strip, the output-stream pins on the south edge west of x = 130 um and the scan pins spread east
-  of them.
-* Pivot bus: 768 bits in three 256-bit band segments, running east-west on M6 over the macros at the
-  height of their band, with one register per channel.
+* Keep-out: the north-east 36 x 36 um of the die (x 365.1 to 401.1 um, y 298.3 to 334.3 um), with no
+  cells or macros and obstructions on M1 to M5, supply straps included.
+* West strip (x < 70 um): the staging SRAM in the south-west corner of the core, the support SRAM
+  above it at x = 8 um (MY, pins east, y = 59.8 to 226.4 um), and the polynomial SRAM above the
+  support SRAM (MY). The input-stream pins are at mid height, the clock and reset pins just above
+  them and the AXI4-Lite pins in the north. The loader, the register file and the evaluator are
+  placed freely between these and the first lane group.
+* South strip (y < 46 um): the reduction chain, with the output-stream pins on the south edge in the
+  west and ``irq`` and the scan pins east of them. The integration notes give every pin's place.
+* Pivot path: 768 wires from the central pivot register to the copy in each channel's mask unit.
+  They cross the macros east-west, where only M6 runs horizontally.
 
 A macro's clock pin is at the top corner of its pin edge, top left for R0 and top right for MY. The
 floorplan scripts find macros and pins by query, never by fixed coordinates.
@@ -403,39 +468,44 @@ estimates, and the sign-off IR check on the routed layout is the measurement.
 =============  ==========  ===================  ======  ====================
 Layer          Width (um)  Same-net pitch (um)  Fed by  Drop at 160 mW (mV)
 =============  ==========  ===================  ======  ====================
-M1 and M2      0.018       0.54 (row rails)     M5      0.7
-M5             0.12        10.8                 M6      1.9
-M6             0.288       10.8                 M7      0.6
-M7             0.288       10.8                 M8      0.7
-M8             1.0         10.8                 M9      0.8
-M9             2.0         21.6                 pins    0
-vias (stacks)                                           2.6
-**total**                                               **7.2**
+M1 and M2      0.018       0.54 (row rails)     M5      0.2
+M5             0.12        5.4                  M6      0.2
+M6             0.288       5.4                  M7      0.3
+M7             0.544       10.8                 M8      1.4
+M8             1.6         21.6                 M9      3.9
+M9             1.6         43.2                 pins    0
+vias (stacks)                                           0.9
+**total**                                               **7.0**
 =============  ==========  ===================  ======  ====================
 
-The via figure counts one cut per rail crossing from M2 to M5 and as many cuts as the overlap of
-two straps holds above that, with the platform's via resistances.
+The via figure counts the cuts that the grid places where two straps of one net cross, two on
+each level from M2 up to M6, then 28 from M6 to M7, 147 from M7 to M8 and 196 from M8 to M9, with
+the platform's resistance per cut (17.2 ohm on V2 and V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and
+V7, 6.3 ohm on V8). The few cuts from M2 to M6 take 0.7 mV of the 0.9 mV.
 
-The estimate is 7.2 mV against the 21 mV limit, a margin of almost three times, which covers the
-uncertain upper-layer resistance and a workload hotter than expected. The straps take 2% of the M5
-tracks and 5% of M6 and M7, where the signals run, and 19% of M8 and M9. VDD and VSS have the same
-straps, so each rail sees this drop on its own. The block is hardened as one flat level, so the
-whole 3% belongs to this grid.
+The estimate is 7.0 mV, or 1.0% of 0.7 V. The block's drop adds to the top's drop from the chip
+supply to the block's M9 pins, and the chip's 3% per rail covers the sum. We keep the block within
+half of it, 1.5% or 10.5 mV, and leave the other half to the top (see the integration notes). The
+estimate then has a margin of half again for the uncertain upper-layer resistance and a workload
+hotter than expected. The straps take about 4% of M5, 11% of M6 and 10% of M7, where the signals
+run, and 15% of M8 and 7% of M9. VDD and VSS have the same straps, so each rail sees this drop on its
+own.
 
 Clock tree and scan
 ===================
 
-``core_clk`` enters at mid height on the west edge and drives about 25,000 flops and the 21 macro
-clock pins, which are tapped about 60 ps early as described under Clocks. ``ctrl_clk`` drives a few
-hundred flops in the west strip, and its tree is built to the core tree's mean insertion delay within
-20 ps, so that the 2:1 crossings see little skew. Clock gates (``ICGx1_ASAP7_75t_R``, test enable on
-``scan_en``) sit on the evaluator and on each product slice.
+``core_clk`` enters at mid height on the west edge and drives about 23,500 flops and the 21 macro
+clock pins, which are tapped about 60 ps early as described under Clocks. ``ctrl_clk`` drives the 63
+flops of the register file and its reset synchronizer in the west strip, and its tree is built to
+the core tree's mean insertion delay within 20 ps, so that the 2:1 crossings see little skew. Clock
+gates (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) sit on the evaluator and on each product
+slice.
 
-There are 16 scan chains, balanced within one flop, so each holds about 1,600 flops and a load takes
-about 16 us at 100 MHz. They are stitched by location after the first global placement, start and end
-on the south edge, and carry a lockup latch where a chain passes from one clock tree to the other. A
-synchronizer's first stage never ends a chain. ``scan_out`` is tied low in the RTL until the chains
-are stitched.
+There are 16 scan chains of 1,471 or 1,472 flops, and a load takes about 15 us at 100 MHz. They are
+stitched by location after the first global placement, start and end on the south edge, and carry a
+lockup latch where a chain passes from one clock tree to the other. The control-clock flops all lie
+on one chain, which needs a single lockup latch. A synchronizer's first stage never ends a chain.
+``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Vt and layers
 =============

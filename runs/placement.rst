@@ -4,8 +4,8 @@ Placement at 850 MHz
 The first placement of the full netlist (commit 9abbede, ``make place``) ran synthesis,
 floorplan, power grid, scan swap, global placement with scan stitching, timing repair and
 detailed placement at the slow corner, with ideal clocks and wires estimated from placement. The
-outline came from the synthesized area: 13,254 um2 of cells and 55,279 um2 of SRAMs over a core
-at 53% gives a die of 407.592 x 339.66 um (width to height 1.2).
+outline came from the synthesized area: 14,071 um2 of cells and 55,279 um2 of SRAMs over a core
+at 53% gives a die of 401.112 x 334.26 um (width to height 1.2).
 
 An earlier run on the netlist of the first RTL draft (120,934 cells) ended at -56.8 ps after
 detailed placement, and every failing endpoint was a ``scan_en`` to scan-enable path. The flow

@@ -13,7 +13,7 @@ b3a802f1b7ae (the SHA-256 of ``sha256sum rtl/*.sv``).
 Results
 -------
 
-Cell area excludes the 21 SRAM macros (54,463 um2 by their Liberty). Slack is given twice because
+Cell area excludes the 21 SRAM macros (54,463 um2 by their Liberty, 55,279 um2 by their outlines). Slack is given twice because
 synthesis reports two figures. The estimate of the layout buffers the high-fanout nets and builds a
 clock tree, while the plain timing takes ideal clocks and wires by fanout alone and leaves those
 nets unbuffered.
@@ -103,15 +103,16 @@ Second synthesis, after the lane rework
 
 The lane now picks the two bits that the mask can select (w[p] and w[q]) with 256:1 selects in
 place of the AND and 256-input XOR tree, one mask unit searches for q for all three channels, and
-the identity columns travel over the column bus. Both lane counts were synthesized again from
+the identity columns travel over the column bus. Cell areas below are the synthesis total less the
+SRAMs' Liberty area. Both lane counts were synthesized again from
 commit 9abbede with ``make synth`` and ``make synth LANES=6 SYN_DIR=build/syn/lanes6``:
 
 ======  =======  ======  =========  ===============  ===========
 Lanes   Cells    Flops   Cell area  Worst slack,     TNS, ideal
                          (um2)      ideal (ps)       (ps)
 ======  =======  ======  =========  ===============  ===========
-3       91,571   23,551  13,254     -250.0           -20,073
-6       120,167  28,498  16,858     -134.0           -11,373
+3       91,571   23,551  14,071     -250.0           -20,073
+6       120,167  28,498  17,676     -134.0           -11,373
 ======  =======  ======  =========  ===============  ===========
 
 Three lanes stay nearer the planned 48,000 cells, so LANES remains 3. The ideal-clock slack of

@@ -28,7 +28,7 @@ built yet.
 | Lanes | 2 to 6, dividing six | 3 | synthesis syn2-lanes3 |
 | Cells | about 48,000 planned, 144,000 synthesized at most | 91,571 synthesized, 117,724 placed | syn2-lanes3, place-1 |
 | Utilization at the floorplan | 53% | 53.0% | place-1 |
-| Width to height | 1.2 | 1.2 (407.592 x 339.66 um) | place-1 |
+| Width to height | 1.2 | 1.2 (401.112 x 334.26 um) | place-1 |
 | SLVT share | at most 25% of cells | 0.0% | place-1 |
 | Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | placed clean | floorplan check, place-1 |
 | Scan | 16 chains, balanced | 1,471 to 1,472 flops, one lockup latch | scan-shift, place-1 |
