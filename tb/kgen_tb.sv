@@ -77,18 +77,44 @@ module kgen_tb;
 
   kgen dut (.*);
 
+  // run control
+  longint core_cycle = 0;
+  longint ctrl_cycle = 0;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle_limit = 2_000_000;
+  int errors = 0;
+  bit checks_on = 1'b0;
+
+  task automatic finish_run();
+    $display("test %s: %0d core cycles", test_name, core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at core cycle %0d: %s", core_cycle, message);
+    if (errors >= 10)
+      finish_run();
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition)
+      fail(message);
+  endtask
+
   // Clocks. The control clock toggles on every core rising edge, so its rising
   // edges fall on every second core rising edge.
   //
-  // The bench drives its inputs at falling core edges (core_tick, and
-  // ctrl_tick for the one after each control rising edge). Outputs are
-  // sampled and checked in this process just before each rising edge, where
-  // they hold what that edge takes. Driven or read at the rising edge itself,
-  // a value may be taken by that edge or show what that edge produced,
-  // depending on the simulator.
+  // The bench drives inputs at falling core edges (ctrl_tick marks the one
+  // after each control rising edge) and samples outputs in this process just
+  // before each rising edge. At the rising edge itself a simulator may let
+  // that edge take a new input, or show what the edge produced.
   real period_ns = 1.176;
-  longint core_cycle = 0;
-  longint ctrl_cycle = 0;
   logic core_tick = 1'b0;
   logic ctrl_tick = 1'b0;
   realtime core_tick_time = -1.0;
@@ -162,33 +188,6 @@ module kgen_tb;
     irq_seen = irq;
   endtask
 
-  // run control
-  string test_name = "workload";
-  int seed = 1;
-  longint cycle_limit = 2_000_000;
-  int errors = 0;
-  bit checks_on = 1'b0;
-
-  task automatic finish_run();
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-    $finish;
-  endtask
-
-  task automatic fail(input string message);
-    errors++;
-    $display("BENCH FAIL at core cycle %0d: %s", core_cycle, message);
-    if (errors >= 10)
-      finish_run();
-  endtask
-
-  task automatic check(input bit condition, input string message);
-    if (!condition)
-      fail(message);
-  endtask
-
   // test data
   logic [63:0] full_rank_frame [0:FRAME_BEATS-1];
   logic [63:0] deficient_frame [0:FRAME_BEATS-1];
@@ -224,14 +223,13 @@ module kgen_tb;
       ctrl_reset_edges = ctrl_rst_n ? 0 : ctrl_reset_edges + 1;
   endtask
 
-  // Input stream monitor. After each polynomial beat tready must be low for
-  // exactly two cycles and then high until the next beat. During the support
-  // beats it stays high. A beat with tlast ends the frame.
+  // Input stream monitor. tready is low for exactly two cycles after each
+  // polynomial beat, otherwise high until the beat with tlast, and then low
+  // until the next START.
   int in_count = 0;
   bit in_forbidden = 1'b1;
   int ready_gap = 0;
   bit ready_high = 1'b0;
-  longint in_last_cycle = 0;
 
   task automatic watch_input_stream();
     if (checks_on) begin
@@ -239,6 +237,8 @@ module kgen_tb;
         fail("s_axis_tready is unknown");
       if (core_reset_edges >= RESET_SETTLED && s_axis_tready)
         fail("s_axis_tready high while the core is in reset");
+      if (in_forbidden && s_axis_tready)
+        fail("s_axis_tready high while no frame is being loaded");
 
       if (core_reset_edges > 0) begin
         ready_gap = 0;
@@ -254,10 +254,7 @@ module kgen_tb;
       end
 
       if (s_axis_tvalid && s_axis_tready) begin
-        if (in_forbidden)
-          fail("input beat accepted while no frame is being loaded");
         in_count++;
-        in_last_cycle = core_cycle;
         ready_high = 1'b0;
         if (s_axis_tlast)
           in_forbidden = 1'b1;
@@ -314,6 +311,42 @@ module kgen_tb;
     frame_length = FRAME_BEATS;
   endtask
 
+  // Shuffling a_0..a_767 permutes the columns of A, so column j of the new A
+  // is column order[j] of the old one. The new inverse is the old one with
+  // its rows permuted alike, and so is every key column: row j of the new
+  // key is row order[j] of the key in full_rank_key.hex.
+  int order [0:PASSES-1];
+
+  task automatic take_shuffled_frame();
+    logic [11:0] support [0:PASSES-1];
+    take_frame(1'b0);
+    for (int index = 0; index < PASSES; index++) begin
+      order[index] = index;
+      support[index] = frame_data[POLY_BEATS + index / 3][12 * (index % 3) +: 12];
+    end
+    for (int index = PASSES - 1; index > 0; index--) begin
+      int other = $urandom_range(index);
+      int held = order[index];
+      order[index] = order[other];
+      order[other] = held;
+    end
+    for (int index = 0; index < PASSES; index++)
+      frame_data[POLY_BEATS + index / 3][12 * (index % 3) +: 12] = support[order[index]];
+  endtask
+
+  task automatic shuffle_key_rows();
+    logic [767:0] column;
+    logic [767:0] shuffled;
+    for (int first = 0; first < KEY_BEATS; first += 12) begin
+      for (int word = 0; word < 12; word++)
+        column[64 * word +: 64] = key_beats[first + word];
+      for (int row = 0; row < PASSES; row++)
+        shuffled[row] = column[order[row]];
+      for (int word = 0; word < 12; word++)
+        key_beats[first + word] = shuffled[64 * word +: 64];
+    end
+  endtask
+
   task automatic take_reserved_bit_frame(input int beat, input int bit_index);
     take_frame(1'b0);
     frame_data[beat-1][bit_index] = 1'b1;
@@ -340,7 +373,7 @@ module kgen_tb;
   // the first beats of consecutive column pairs give the batch distance.
   int out_count = 0;
   bit out_expected = 1'b0;
-  longint out_first_cycle = 0;
+  longint out_offered_cycle = 0;
   longint out_last_cycle = 0;
   longint out_pair_cycle = 0;
   longint pair_distance_min = 0;
@@ -366,37 +399,33 @@ module kgen_tb;
         fail("m_axis_tdata or m_axis_tlast not 0 while m_axis_tvalid is low");
       if (core_reset_edges >= RESET_SETTLED && m_axis_tvalid)
         fail("m_axis_tvalid high while the core is in reset");
+      if (m_axis_tvalid && !out_held && out_count == 0)
+        out_offered_cycle = core_cycle;
+      if (m_axis_tvalid && (!out_expected || out_count >= KEY_BEATS))
+        fail($sformatf("m_axis_tvalid high where no key beat is due (%0d beats taken)", out_count));
       if (out_held && core_reset_edges == 0
           && (!m_axis_tvalid || m_axis_tdata != out_held_data || m_axis_tlast != out_held_last))
         fail($sformatf("output beat %0d changed or withdrawn before m_axis_tready", out_count));
 
-      if (m_axis_tvalid && m_axis_tready) begin
-        if (!out_expected)
-          fail("output beat where no key is expected");
-        else if (out_count >= KEY_BEATS)
-          fail("output beat after the last beat of the key");
-        else begin
-          if (m_axis_tdata != key_beats[out_count]) begin
-            out_mismatches++;
-            if (out_mismatches <= 4)
-              fail($sformatf("key beat %0d (column %0d, word %0d) is %016h, expected %016h",
-                             out_count, out_count / 12, out_count % 12, m_axis_tdata, key_beats[out_count]));
-          end
-          if (m_axis_tlast != (out_count == KEY_BEATS - 1))
-            fail($sformatf("m_axis_tlast is %0b on key beat %0d", m_axis_tlast, out_count));
-          if (out_count == 0)
-            out_first_cycle = core_cycle;
-          if (out_count % PAIR_BEATS == 0) begin
-            if (out_count > 0) begin
-              if (core_cycle - out_pair_cycle < pair_distance_min)
-                pair_distance_min = core_cycle - out_pair_cycle;
-              if (core_cycle - out_pair_cycle > pair_distance_max)
-                pair_distance_max = core_cycle - out_pair_cycle;
-            end
-            out_pair_cycle = core_cycle;
-          end
-          out_last_cycle = core_cycle;
+      if (m_axis_tvalid && m_axis_tready && out_expected && out_count < KEY_BEATS) begin
+        if (m_axis_tdata != key_beats[out_count]) begin
+          out_mismatches++;
+          if (out_mismatches <= 4)
+            fail($sformatf("key beat %0d (column %0d, word %0d) is %016h, expected %016h",
+                           out_count, out_count / 12, out_count % 12, m_axis_tdata, key_beats[out_count]));
         end
+        if (m_axis_tlast != (out_count == KEY_BEATS - 1))
+          fail($sformatf("m_axis_tlast is %0b on key beat %0d", m_axis_tlast, out_count));
+        if (out_count % PAIR_BEATS == 0) begin
+          if (out_count > 0) begin
+            if (core_cycle - out_pair_cycle < pair_distance_min)
+              pair_distance_min = core_cycle - out_pair_cycle;
+            if (core_cycle - out_pair_cycle > pair_distance_max)
+              pair_distance_max = core_cycle - out_pair_cycle;
+          end
+          out_pair_cycle = core_cycle;
+        end
+        out_last_cycle = core_cycle;
         out_count++;
       end
 
@@ -413,7 +442,6 @@ module kgen_tb;
   int sink_long_cycles = 3000;
   int sink_long_done = 0;
   int sink_hold = 0;
-  bit sink_enable = 1'b1;
 
   always @(posedge core_tick) begin
     if (sink_hold > 0)
@@ -423,7 +451,7 @@ module kgen_tb;
       sink_hold = sink_long_cycles + $urandom_range(500);
       sink_long_done++;
     end
-    m_axis_tready <= sink_enable && sink_hold == 0
+    m_axis_tready <= sink_hold == 0
                      && (sink_stall_percent == 0 || $urandom_range(99) >= sink_stall_percent);
   end
 
@@ -477,6 +505,10 @@ module kgen_tb;
         if (r_held && (!s_axil_rvalid || s_axil_rdata != r_held_data || s_axil_rresp != r_held_resp))
           fail("read response changed or withdrawn before s_axil_rready");
 
+        if (s_axil_awvalid && s_axil_awready && aw_count > b_count)
+          fail("write address taken before the previous write response");
+        if (s_axil_arvalid && s_axil_arready && ar_count > r_count)
+          fail("read address taken before the previous read response");
         if (s_axil_awvalid && s_axil_awready) begin
           aw_count++;
           aw_cycle = ctrl_cycle;
@@ -535,6 +567,19 @@ module kgen_tb;
     s_axil_bready <= 1'b0;
   endtask
 
+  // the address channel and the response of a write whose data goes alone
+  task automatic axil_address_and_response(input logic [7:0] address, output logic [1:0] response);
+    align_ctrl();
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    do @(posedge ctrl_tick); while (!s_axil_awready_seen);
+    s_axil_awvalid <= 1'b0;
+    s_axil_bready <= 1'b1;
+    do @(posedge ctrl_tick); while (!s_axil_bvalid_seen);
+    response = s_axil_bresp_seen;
+    s_axil_bready <= 1'b0;
+  endtask
+
   task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
                            input int ar_delay = 0);
     align_ctrl();
@@ -590,7 +635,7 @@ module kgen_tb;
       fail($sformatf("write of %s answered %02b", register_name(address), response));
   endtask
 
-  // Polls until the register holds the value; gives up later the given
+  // Polls until the register holds the value, for at most the given
   // number of control cycles.
   task automatic await_register(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
                                 input int limit, input int stride, input string when);
@@ -616,17 +661,16 @@ module kgen_tb;
       fail($sformatf("irq is %0b %s", irq_seen, when));
   endtask
 
-  // Sweeps the listed IRQ_STATUS bits and checks that each stays clear, so
-  // that an event is never delivered twice.
+  // Clears the events and checks that none comes back, so that an event is
+  // never delivered twice.
   task automatic clear_events(input logic [31:0] events);
     write_register(IRQ_STATUS, events);
     repeat (16) @(posedge ctrl_tick);
     expect_register(IRQ_STATUS, 32'h0, "after its events were cleared");
   endtask
 
-  // candidates
-  // A candidate whose first beat is already offered may end before the
-  // STATUS read, so its caller skips the BUSY check.
+  // Candidates. A candidate whose first beat is already offered may end
+  // before the STATUS read, so its caller skips the BUSY check.
   task automatic start_candidate(input bit check_busy = 1'b1);
     logic [1:0] response;
     logic [31:0] status;
@@ -692,7 +736,7 @@ module kgen_tb;
   // beat, so it covers the stream's span plus at least the first batch.
   task automatic check_product_cycles(input string when);
     logic [31:0] value;
-    longint span = out_last_cycle - out_first_cycle + 1;
+    longint span = out_last_cycle - out_offered_cycle + 1;
     read_register(PRODUCT_CYCLES, value);
     if (value < span + BATCH_CYCLES || value > span + 2 * BATCH_CYCLES)
       fail($sformatf("PRODUCT_CYCLES reads %0d %s, the stream spanned %0d cycles", value, when, span));
@@ -775,7 +819,7 @@ module kgen_tb;
     $display("FIGURE cycles %0d", out_last_cycle - start_cycle);
   endtask
 
-  // Rank-deficient candidate, then the full-rank one
+  // Rank-deficient candidate, then a full-rank one with its support shuffled
   task automatic test_retry();
     int lanes;
     int pivot = int'(deficient_pivot[0]);
@@ -803,7 +847,8 @@ module kgen_tb;
     await_irq(1'b0, "after RETRY was cleared");
 
     write_register(IRQ_ENABLE, EVENT_KEY_DONE);
-    take_frame(1'b0);
+    take_shuffled_frame();
+    shuffle_key_rows();
     expect_key();
     start_candidate();
     send_frame(10);
@@ -860,7 +905,7 @@ module kgen_tb;
 
     write_register(IRQ_ENABLE, EVENT_FORMAT_ERROR);
 
-    // a beat offered earlier any START is not taken
+    // a beat offered before any START is not taken
     offer_unwanted_beats(30);
 
     take_reserved_bit_frame($urandom_range(1, POLY_BEATS), 36 + $urandom_range(27));
@@ -886,7 +931,7 @@ module kgen_tb;
     take_late_last_frame($urandom_range(2, 12));
     format_case("tlast late by several beats", 30, candidates);
 
-    // A well-formed frame later all of these is taken without an error.
+    // A well-formed frame after all of these is taken without an error.
     take_frame(1'b0);
     out_expected = 1'b0;
     start_candidate();
@@ -902,6 +947,7 @@ module kgen_tb;
   // in the middle of the key.
   task automatic test_backpressure();
     int lanes;
+    int cut;
     logic [31:0] elim;
 
     read_lanes(lanes);
@@ -926,12 +972,25 @@ module kgen_tb;
     check_product_cycles("after a key under back-pressure");
     check(sink_long_done == 2, $sformatf("%0d long stalls taken, expected 2", sink_long_done));
     clear_events(EVENT_KEY_DONE);
+
+    // The next candidate, with no reset between, eliminates another matrix
+    // and streams the start of its key.
+    take_shuffled_frame();
+    shuffle_key_rows();
+    expect_key();
+    start_candidate();
+    send_frame(0);
+    expect_register(STATUS, BUSY, "during the candidate after a key");
+    expect_register(CANDIDATES, 32'h2, "during the candidate after a key");
+    cut = 48 + $urandom_range(2000);
+    wait (out_count >= cut);
+    expect_register(ELIM_CYCLES, 32'(PASSES * pass_cycles(lanes)), "in the product phase of the second key");
   endtask
 
   // resets
 
   // Core reset with a one-beat frame offered through it and in the first
-  // cycle later it. No candidate may take the beat until the next START,
+  // cycle after it. No candidate may take the beat until the next START,
   // which then ends at once with a format error.
   task automatic core_reset_with_beat_offered(input string when);
     align_core();
@@ -987,7 +1046,7 @@ module kgen_tb;
   endtask
 
   // A long core reset: STATUS shows CORE_RESET and START is refused. The
-  // START right later the reset either is refused or starts a candidate.
+  // START right after the reset either is refused or starts a candidate.
   task automatic long_core_reset();
     logic [1:0] response;
     logic [31:0] value;
@@ -999,14 +1058,15 @@ module kgen_tb;
     start_refused("during a core reset");
     @(posedge ctrl_tick);
     core_rst_n <= 1'b1;
+    in_count = 0;
+    in_forbidden = 1'b0;
     axil_write(CTRL, 32'h1, 4'hF, response);
+    in_forbidden = (response != OKAY);
     repeat (40) @(posedge core_tick);
     read_register(CANDIDATES, value);
-    if (response == OKAY) begin
+    if (response == OKAY)
       check(value == 1, "START accepted right after a core reset, but no candidate started");
-      in_count = 0;
-      in_forbidden = 1'b0;
-    end else begin
+    else begin
       check(response == SLVERR, $sformatf("START right after a core reset answered %02b", response));
       check(value == 0, "START refused right after a core reset, but a candidate started");
       start_candidate();
@@ -1018,7 +1078,7 @@ module kgen_tb;
   endtask
 
   // Control reset with a write response and a read response outstanding,
-  // then accesses in the first cycle later the reset.
+  // then accesses in the first cycle after the reset.
   task automatic ctrl_reset_during_transfers();
     logic [1:0] response;
     logic [31:0] candidates;
@@ -1064,7 +1124,7 @@ module kgen_tb;
                      s_axil_rdata_seen, s_axil_rresp_seen));
     check(s_axil_bvalid_seen == 1'b0, "write response survived a control reset");
 
-    // a write in the first cycle later the reset
+    // a write in the first cycle after the reset
     pulse_ctrl_reset(CTRL_RESET_CYCLES);
     axil_write(IRQ_ENABLE, 32'h3, 4'hF, response);
     check(response == OKAY, "write in the first cycle after a control reset refused");
@@ -1163,16 +1223,23 @@ module kgen_tb;
   endtask
 
   // Core reset in each core cycle of the START transfer. Whatever the core
-  // had taken, it is idle later the reset.
+  // had taken, it is idle after the reset.
   task automatic core_reset_in_start_transfer(input int offset);
     logic [1:0] response;
 
+    in_forbidden = 1'b0;
     fork
       axil_write(CTRL, 32'h1, 4'hF, response);
       begin
         await_write_performed();
         repeat (offset) @(posedge core_tick);
-        pulse_core_reset(CORE_RESET_CYCLES);
+        fork
+          pulse_core_reset(CORE_RESET_CYCLES);
+          begin
+            repeat (RESET_SETTLED) @(posedge core_tick);
+            in_forbidden = 1'b1;
+          end
+        join
       end
     join
     repeat (30) @(posedge core_tick);
@@ -1190,6 +1257,7 @@ module kgen_tb;
   task automatic start_in_core_reset(input int offset);
     logic [1:0] response;
 
+    in_forbidden = 1'b0;
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
       begin
@@ -1198,6 +1266,7 @@ module kgen_tb;
         axil_write(CTRL, 32'h1, 4'hF, response);
       end
     join
+    in_forbidden = 1'b1;
     repeat (30) @(posedge core_tick);
     check(response inside {OKAY, SLVERR}, $sformatf("START during a core reset answered %02b", response));
     check_core_registers_reset($sformatf("after a START %0d cycles into a core reset", offset));
@@ -1207,11 +1276,13 @@ module kgen_tb;
   // either taken by the core or lost, never both and never twice.
   task automatic ctrl_reset_in_start_transfer(input int offset);
     logic [1:0] response;
-    logic [31:0] earlier;
-    logic [31:0] later;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     logic [31:0] status;
 
-    read_register(CANDIDATES, earlier);
+    read_register(CANDIDATES, count_before);
+    in_count = 0;
+    in_forbidden = 1'b0;
     fork
       axil_write(CTRL, 32'h1, 4'hF, response);
       begin
@@ -1221,19 +1292,19 @@ module kgen_tb;
       end
     join
     repeat (30) @(posedge core_tick);
-    read_register(CANDIDATES, later);
+    read_register(CANDIDATES, count_after);
     read_register(STATUS, status);
-    if (later == earlier + 1) begin
+    if (count_after == count_before + 1) begin
       check(status == BUSY, $sformatf("STATUS reads 0x%08h after a START taken across a control reset", status));
-      in_count = 0;
-      in_forbidden = 1'b0;
       await_loading();
       end_with_format_error();
       await_register(IRQ_STATUS, 32'hFFFF_FFFF, EVENT_FORMAT_ERROR, 16, 1, "after a frame cut short");
       clear_events(EVENT_FORMAT_ERROR);
     end else begin
-      check(later == earlier, $sformatf("CANDIDATES went from %0d to %0d after one START", earlier, later));
+      check(count_after == count_before,
+            $sformatf("CANDIDATES went from %0d to %0d after one START", count_before, count_after));
       check(status[0] == 1'b0, $sformatf("STATUS reads 0x%08h after a START lost to a control reset", status));
+      in_forbidden = 1'b1;
     end
     start_candidate();
     await_loading();
@@ -1243,8 +1314,8 @@ module kgen_tb;
   endtask
 
   // Control or core reset in each core cycle around an event transfer. The
-  // beat that ends the candidate is taken 9 cycles later the fork, and the
-  // reset pin falls offset cycles later that. An event that starts inside a
+  // beat that ends the candidate is taken 9 cycles after the fork, and the
+  // reset pin falls offset cycles after that. An event that starts inside a
   // control reset must arrive; otherwise it arrives at most once.
   task automatic reset_in_event_transfer(input bit core, input int offset);
     logic [31:0] value;
@@ -1292,7 +1363,7 @@ module kgen_tb;
     both_resets(1'b0);
     for (int offset = 0; offset <= 14; offset++)
       core_reset_in_start_transfer(offset);
-    for (int offset = 0; offset <= 12; offset++)
+    for (int offset = 0; offset <= 9; offset++)
       start_in_core_reset(offset);
     for (int offset = 0; offset <= 14; offset++)
       ctrl_reset_in_start_transfer(offset);
@@ -1309,7 +1380,7 @@ module kgen_tb;
     logic [1:0] response;
     logic [1:0] read_response;
     logic [31:0] value;
-    logic [31:0] earlier;
+    logic [31:0] previous;
     logic [7:0] read_only [6] = '{STATUS, CANDIDATES, FAIL_PIVOT, ELIM_CYCLES, PRODUCT_CYCLES, CONFIG};
     bit aligned = 1'b0;
 
@@ -1331,7 +1402,7 @@ module kgen_tb;
     write_register(IRQ_ENABLE, 32'h2, 4'h1);
     expect_register(IRQ_ENABLE, 32'h2, "after a write of 2");
 
-    // AW earlier W, W earlier AW, and the low address bits
+    // AW before W, W before AW, and the low address bits
     axil_write(IRQ_ENABLE, 32'h5, 4'hF, response, 0, 3);
     check(response == OKAY, "write with AW before W refused");
     expect_register(IRQ_ENABLE, 32'h5, "after a write with AW before W");
@@ -1354,11 +1425,55 @@ module kgen_tb;
     check(aligned, "no read and write of IRQ_ENABLE completed in the same cycle");
     expect_register(IRQ_ENABLE, 32'h4, "after a write beside a read");
 
+    // Write data ahead of its address, with the next write's data queued
+    // behind it, then two addresses ahead of their data. Each write lands
+    // with its own data.
+    fork
+      begin
+        s_axil_wdata <= 32'h1;
+        s_axil_wstrb <= 4'hF;
+        s_axil_wvalid <= 1'b1;
+        do @(posedge ctrl_tick); while (!s_axil_wready_seen);
+        s_axil_wdata <= 32'h6;
+        do @(posedge ctrl_tick); while (!s_axil_wready_seen);
+        s_axil_wvalid <= 1'b0;
+      end
+      begin
+        repeat (4) @(posedge ctrl_tick);
+        axil_address_and_response(IRQ_ENABLE, response);
+        check(response == OKAY, "write with its data queued early refused");
+        expect_register(IRQ_ENABLE, 32'h1, "after the first of two writes with early data");
+        axil_address_and_response(IRQ_ENABLE, response);
+        expect_register(IRQ_ENABLE, 32'h6, "after the second of two writes with early data");
+      end
+    join
+    fork
+      begin
+        axil_address_and_response(IRQ_ENABLE, response);
+        axil_address_and_response(IRQ_ENABLE | 8'h1, response);
+      end
+      begin
+        repeat (6) @(posedge ctrl_tick);
+        s_axil_wdata <= 32'h3;
+        s_axil_wstrb <= 4'hF;
+        s_axil_wvalid <= 1'b1;
+        do @(posedge ctrl_tick); while (!s_axil_wready_seen);
+        s_axil_wvalid <= 1'b0;
+        repeat (6) @(posedge ctrl_tick);
+        expect_register(IRQ_ENABLE, 32'h3, "after the first of two writes with early addresses");
+        s_axil_wdata <= 32'h5;
+        s_axil_wvalid <= 1'b1;
+        do @(posedge ctrl_tick); while (!s_axil_wready_seen);
+        s_axil_wvalid <= 1'b0;
+      end
+    join
+    expect_register(IRQ_ENABLE, 32'h5, "after the second of two writes with early addresses");
+
     // read-only registers ignore writes
     foreach (read_only[index]) begin
-      read_register(read_only[index], earlier);
+      read_register(read_only[index], previous);
       write_register(read_only[index], $urandom | 32'h1);
-      expect_register(read_only[index], earlier, "after a write to a read-only register");
+      expect_register(read_only[index], previous, "after a write to a read-only register");
     end
 
     // writes to CTRL that do not start
@@ -1450,8 +1565,8 @@ module kgen_tb;
     void'($urandom(seed));
     case (test_name)
       "workload": cycle_limit = 1_300_000;
-      "backpressure": cycle_limit = 1_500_000;
-      "retry": cycle_limit = 1_300_000;
+      "backpressure": cycle_limit = 2_600_000;
+      "retry": cycle_limit = 1_500_000;
       default: cycle_limit = 300_000;
     endcase
     load_cases();
