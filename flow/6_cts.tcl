@@ -12,57 +12,14 @@ run_hook cts_pre
 
 set block [ord::get_db_block]
 
-proc mean {values} {
-  if {[llength $values] == 0} {
-    return 0.0
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-# Register clock pins of one clock, found through the buffers and gates of its network
-proc clock_sinks {port_name} {
-  set sinks {}
-  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
-}
+# A buffer at every port that switches, which sign-off asks for and later repairs leave in place
+buffer_ports -inputs -outputs
 
 # SRAM clock pins ahead of their registers
 # Every SRAM input has a 50 ps hold time, against about 35 ps of clock-to-output of the registers
 # that drive it at the fast corner. The tree clocks each SRAM sram_clock_lead ahead of the
-# registers instead, and the write paths give up that time. The tree builder takes the latency on
-# each pin as skew to build and then removes it, so the constraints keep no latency.
+# registers instead, and the write paths give up that time. The tree options build the latency
+# set on these pins as skew, and the latency itself is removed once the tree stands.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -80,17 +37,10 @@ unset_clock_latency $sram_clock_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set core_mean [mean [lmap pin [clock_sinks core_clk] {clock_arrival [get_pins $pin]}]]
+set core_mean [mean_register_arrival core_clk max]
 set early_srams 0
-foreach pin $sram_clock_pins {
-  set arrivals {}
-  foreach start [get_fanin -to [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] -startpoints_only] {
-    if {[get_property $start is_register_clock]} {
-      lappend arrivals [clock_arrival $start]
-    }
-  }
-  set lead [expr {[mean $arrivals] - [clock_arrival $pin]}]
-  puts [format "cts: %-28s lead %5.1f ps over %d registers" [get_full_name $pin] $lead [llength $arrivals]]
+foreach {pin lead registers} [sram_leads max] {
+  puts [format "cts: %-28s lead %5.1f ps over %d registers" $pin $lead $registers]
   if {abs($lead - $sram_clock_lead) <= $sram_clock_tolerance} {
     incr early_srams
   }
@@ -100,9 +50,8 @@ if {$early_srams != [llength $sram_clock_pins]} {
 }
 
 # Control clock to the core clock's mean arrival, so that the 2:1 crossings see little skew
-set ctrl_sinks [clock_sinks ctrl_clk]
 for {set round 0} {$round < 40} {incr round} {
-  set ctrl_mean [mean [lmap pin $ctrl_sinks {clock_arrival [get_pins $pin]}]]
+  set ctrl_mean [mean_register_arrival ctrl_clk max]
   if {$core_mean - $ctrl_mean <= $ctrl_clock_tolerance} {
     break
   }
@@ -129,7 +78,6 @@ foreach port {core_clk ctrl_clk} {
   }
 }
 detailed_placement
-run_hook cts_post_tree
 
 # Port budgets now follow the built tree
 set ::clock_tree_built 1
@@ -139,25 +87,18 @@ estimate_parasitics -placement
 # Repair, setup at the slow corner and hold at the fast one
 run_hook repair_options
 repair_design
+functional_mode
 repair_timing -setup -setup_margin $cts_setup_margin
+flow_mode
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-run_hook cts_post_repair
 
 global_connect
 write_stage 6_cts
 
 # Reports
 estimate_parasitics -placement
-report_clock_skew
+report_stage_timing 6
 report_clock_min_period
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $build_dir/6_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 -corner fast > $build_dir/6_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -16,6 +16,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+file delete -force $build_dir/7_congestion.rpt $build_dir/7_congestion_repaired.rpt
 global_route -congestion_iterations $route_congestion_iterations -verbose \
   -congestion_report_file $build_dir/7_congestion.rpt
 estimate_parasitics -global_routing
@@ -27,15 +28,31 @@ report_tns
 global_route -start_incremental
 run_hook repair_options
 repair_design
+functional_mode
 repair_timing -setup -setup_margin $route_setup_margin
+flow_mode
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repaired.rpt
 
+# The router accepts overflow of the reduced capacity where tracks are still free, but the flow does not
+foreach report {7_congestion.rpt 7_congestion_repaired.rpt} {
+  if {[file exists $build_dir/$report]} {
+    set file [open $build_dir/$report]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+    if {$overflow > 0} {
+      error "route: $overflow gcell edges overflow in $report"
+    }
+  }
+}
+puts "route: no overflow"
+
 # Antennas
-# ASAP7's technology LEF has no antenna rules, so this finds nothing there. It stays for a kit that has them.
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing and the repair adds nothing.
 check_antennas
-run_hook global_route_antennas
+repair_antennas
+check_antennas
 
 check_placement -verbose
 global_connect
@@ -43,12 +60,5 @@ write_stage 7_global_route
 
 # Reports
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $build_dir/7_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 -corner fast > $build_dir/7_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing 7
 report_design_area

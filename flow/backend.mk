@@ -2,13 +2,14 @@
 
 BACKEND_DIR := $(BUILD)/backend
 BACKEND_HOOKS ?= tools/hooks
-BACKEND_ENV = FLOW_BUILD=$(BACKEND_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(BACKEND_HOOKS)
+BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BACKEND_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(BACKEND_HOOKS)
 BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/backend.mk $(wildcard $(BACKEND_HOOKS)/*.tcl)
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
-# The ECO stage runs only when ROUTED_STAGE names it (make finish ROUTED_STAGE=8_eco)
-ROUTED_STAGE ?= 8_detail_route
+# The routed-database stage balances the clocks on extracted wires and mends the last timing
+# violations. ROUTED_STAGE=8_detail_route leaves it out.
+ROUTED_STAGE ?= 8_eco
 
 # Each stage runs from the database of the one before, in a session of its own
 define backend_stage
@@ -58,15 +59,17 @@ $(BACKEND_DIR)/kgen.gds: flow/gds_merge.py $(BACKEND_DIR)/kgen.def
 	    --output $@ > $(BACKEND_DIR)/gds_merge.log 2>&1 || { tail -20 $(BACKEND_DIR)/gds_merge.log; exit 1; }
 	@tail -3 $(BACKEND_DIR)/gds_merge.log
 
-# The viewer draws from the DEF, since it cannot read the router's database
+# The viewer draws from the DEF, since it cannot read the router's database. It leaves out cells
+# smaller than a pixel, so the layout is drawn at 0.15 um a pixel and then scaled down.
 $(BACKEND_DIR)/kgen.png: $(BACKEND_DIR)/kgen.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BACKEND_DIR)/kgen_full.png PICTURE_RESOLUTION=0.15 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1 || { tail $(BACKEND_DIR)/picture.log; exit 1; }
+	convert $(BACKEND_DIR)/kgen_full.png -resize 25% $@
 	@test -s $@
 
-$(BACKEND_DIR)/kgen_congestion.png: $(BACKEND_DIR)/kgen.def flow/congestion_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 \
-	    openroad -no_init -no_splash -exit -threads 4 flow/congestion_picture.tcl > $(BACKEND_DIR)/congestion_picture.log 2>&1 \
+$(BACKEND_DIR)/kgen_congestion.png: $(BACKEND_DIR)/kgen.def flow/congestion_picture.tcl $(BACKEND_COMMON)
+	$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	    openroad -no_init -no_splash -exit -threads $(PNR_THREADS) flow/congestion_picture.tcl > $(BACKEND_DIR)/congestion_picture.log 2>&1 \
 	    || { tail $(BACKEND_DIR)/congestion_picture.log; exit 1; }
 	@test -s $@
 
@@ -79,7 +82,7 @@ VIEWS := $(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/kgen.v \
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef: flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)
+$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef &: flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)
 	@mkdir -p $(VIEWS_DIR)
 	$(BACKEND_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 

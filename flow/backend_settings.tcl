@@ -3,24 +3,27 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Corners
 # Setup is repaired at the slow corner and hold at the fast one. The SRAMs have one typical view,
-# which serves both, with the derate of the constraints.
-set fast_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach {group stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    lappend fast_libs $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_${stamp}
+# which serves every corner, with the derate of the constraints.
+proc corner_libraries {corner} {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${stamp}
+    }
   }
-}
-foreach master $macro_masters {
-  lappend fast_libs $lib_dir/$master.lib
+  foreach master $::macro_masters {
+    lappend libs $::lib_dir/$master.lib
+  }
+  return $libs
 }
 
 proc read_corner_libraries {} {
   define_corners slow fast
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -51,6 +54,152 @@ proc run_hook {name} {
   }
 }
 
+# Setup is repaired in functional mode, with scan_en held low as sign-off holds it there. The
+# flow's constraints leave scan_en free, which times every shift path at the core period, and
+# hold is repaired that way, for both modes at once.
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
+proc flow_mode {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# Markers in a report of the router's checker
+proc count_markers {report} {
+  set file [open $report]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  return $markers
+}
+
+# Slack of the stage, with the functional paths apart
+# Paths from scan_en carry the shift budget, which sign-off times in shift mode alone, so they are
+# reported apart from the functional ones.
+proc report_stage_timing {stage} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set functional_starts [all_registers]
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne $::scan_enable_port} {
+      lappend functional_starts $port
+    }
+  }
+  set path [lindex [find_timing_paths -from $functional_starts -path_delay max -sort_by_slack] 0]
+  puts [format "functional setup slack %.1f ps" [get_property $path slack]]
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack -corner fast] 0]
+  puts [format "hold slack at the fast corner %.1f ps" [get_property $path slack]]
+  report_checks -path_delay max -from $functional_starts -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::build_dir/${stage}_setup_paths.rpt
+  report_checks -path_delay max -from [get_ports $::scan_enable_port] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::build_dir/${stage}_scan_enable_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 -corner fast > $::build_dir/${stage}_hold_paths.rpt
+  report_clock_skew
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Clock trees
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock arrival at a pin, the latest (max) or the earliest (min) over the corners
+proc clock_arrival {pin {side max}} {
+  return [get_property $pin arrival_${side}_rise]
+}
+
+# Register clock pins of one clock, found through the buffers and gates of its network
+proc clock_sinks {port_name} {
+  set sinks {}
+  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_register_arrival {port_name {side max}} {
+  return [mean [lmap pin [clock_sinks $port_name] {clock_arrival [get_pins $pin] $side}]]
+}
+
+# Lead of each SRAM clock over the mean clock arrival of the registers in its input cone
+proc sram_leads {{side max}} {
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set arrivals {}
+    foreach start [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -startpoints_only] {
+      if {[get_property $start is_register_clock]} {
+        lappend arrivals [clock_arrival $start $side]
+      }
+    }
+    set pin [get_pins $name/$::sram_clock_pin]
+    lappend leads [get_full_name $pin] [expr {[mean $arrivals] - [clock_arrival $pin $side]}] [llength $arrivals]
+  }
+  return $leads
+}
+
+# Clock balance and SRAM leads at both corners
+proc report_clock_balance {tag} {
+  foreach side {max min} corner {slow fast} {
+    puts [format "%s: mean clock arrival at the %s corner: core_clk %.1f ps, ctrl_clk %.1f ps" $tag $corner \
+      [mean_register_arrival core_clk $side] [mean_register_arrival ctrl_clk $side]]
+    set leads {}
+    foreach {pin lead registers} [sram_leads $side] {
+      lappend leads $lead
+    }
+    puts [format "%s: SRAM clock lead at the %s corner %.1f to %.1f ps" $tag $corner \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  }
+}
+
+# Worst slew at the clock pins of registers, gates and SRAMs, at the slow corner
+proc report_clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
+}
+
 # Clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -68,10 +217,24 @@ set small_clock_buffer BUFx4_ASAP7_75t_L
 # Timing repair after the tree
 set cts_setup_margin 10
 set hold_margin 10
+set eco_hold_margin 5
 
 # Routing
-set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+# A reserve on M4 and above overflowed the north strip over band 2, where the wires that leave
+# the lane channels turn east and west, so only M2 and M3 keep one for pin access.
+set route_adjustments {M2 0.1 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 set route_congestion_iterations 100
 set route_time_limit 5400
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set physical_masters {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_setup_margin 5
+lassign [split $signal_layers -] route_bottom_layer route_top_layer
+
+# Fill of each threshold voltage, since a row's implant follows the cells beside it. The decap
+# cells fill wide gaps with few instances, and go in before detailed routing because they carry
+# M1 shapes of their own.
+set filler_masters {}
+foreach tag $vt_tags {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${size}_ASAP7_75t_$tag
+  }
+}
+set physical_masters [concat $tap_cell $filler_masters]

@@ -49,8 +49,8 @@ def main():
     top = layout.top_cell()
     print(f"gds_merge: read {arguments.def_file}: top {top.name}, {layout.cells()} cells")
 
-    # Standard cells take their layout from the kit's GDS; cells that no GDS has (the SRAMs) keep
-    # the LEF abstract and stay black boxes.
+    # Standard cells take their layout from the kit's GDS. The SRAMs, which no GDS has, keep the
+    # LEF abstract and stay black boxes.
     library_cells = {}
     for path in arguments.gds:
         library = db.Layout()
@@ -59,27 +59,24 @@ def main():
             library_cells.setdefault(cell.name, (library, cell))
 
     replaced = 0
-    abstract = []
+    unreplaced = []
     for cell in list(layout.each_cell()):
-        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA") or "_VIA" in cell.name:
+        if cell.cell_index() == top.cell_index() or cell.name.upper().startswith("VIA"):
             continue
         found = library_cells.get(cell.name)
         if found is None:
-            if cell.child_cells() == 0 and not cell.name.startswith(("via", "Via")):
-                abstract.append(cell.name)
+            unreplaced.append(cell.name)
             continue
-        library, source = found
         cell.clear()
-        cell.copy_tree(source)
+        cell.copy_tree(found[1])
         replaced += 1
 
-    # The DEF reader names vias in its own way; what is left unreplaced and is not a via is listed
-    macros = sorted(name for name in abstract if name.startswith("fakeram"))
-    others = sorted(name for name in abstract if not name.startswith("fakeram") and layout.cell(name).bbox().width() > 0
-                    and any(name == instance.cell.name for instance in top.each_inst()))
+    placed = {instance.cell.name for instance in top.each_inst()}
+    macros = sorted(name for name in unreplaced if name.startswith("fakeram"))
+    missing = sorted(name for name in unreplaced if name in placed and not name.startswith("fakeram"))
     print(f"gds_merge: {replaced} cells from the kit's GDS, black boxes: {', '.join(macros) or 'none'}")
-    if others:
-        sys.exit(f"gds_merge: placed cells without a layout: {', '.join(others[:20])}")
+    if missing:
+        sys.exit(f"gds_merge: placed cells without a layout: {', '.join(missing[:20])}")
 
     top.name = arguments.top
     writer = db.SaveLayoutOptions()

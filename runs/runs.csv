@@ -5,3 +5,10 @@ syn2-lanes3,9abbede,synthesis,-250.0,-20072.7,,,,91571,14071,"lane rework; ideal
 syn2-lanes6,9abbede,synthesis,-134.0,-11372.8,,,,120167,17676,"LANES=6 in the synthesis call only; ideal clocks and fanout wires"
 place-draft,e5f171f-dirty,detail_place,-56.8,-162600,,,,153320,,"draft netlist (120,934 cells); scan_en timed at the core period decided every miss"
 place-1,9abbede,detail_place,111.6,0,,0.0985,,117724,17326,"ideal clocks, placement wires; overflow is global placement density overflow; area is cells after repair"
+cts-draft,e5f171f-dirty,cts,67.8,0,10.0,,,151925,20387,"draft netlist; SRAM clock pins 53-68 ps early by pin latency built as skew; setup repaired with scan_en held low; functional setup, placement wires"
+groute-draft,e5f171f-dirty,global_route,115.5,0,10.9,0,,155243,20788,"draft netlist; reserves 0.1 on M2 and M3 only (0.45..0.15 left 498 edges over)"
+droute-draft,e5f171f-dirty,detail_route,120.1,0,-0.9,0,111,155243,20788,"draft netlist; extracted; all markers at the abutting SRAM tiles"
+cts-1,03ab318-dirty,cts,86.2,0,10.3,,,121304,17726,"netlist of 9abbede; 2,867 hold buffers; functional setup, placement wires"
+groute-1,03ab318-dirty,global_route,103.8,0,10.1,0,,124413,18045,"netlist of 9abbede; 3,084 hold buffers"
+droute-1,03ab318-dirty,detail_route,114.8,0,6.4,0,104,124413,18045,"extracted; ctrl_clk 36 ps after core_clk at SS; markers at the abutting SRAM tiles"
+eco-1,03ab318-dirty,routed_eco,114.8,0,13.2,0,104,124664,18065,"extracted; one control delay buffer out, ctrl_clk within 9.6 ps (SS) and 0.8 ps (FF); 252 hold buffers"
