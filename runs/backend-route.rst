@@ -101,5 +101,38 @@ Four such shorts remain, which extraction reports as RCX-0572. They belong to th
 (exact abutment, or a gap of a few tracks between tiles and between bands), not to routing, and
 are open for it.
 
-Not checked here: sign-off's own routing, antenna, DRC and LVS checks, and the slack at the
-typical corner.
+Port buffers and sign-off
+-------------------------
+
+Sign-off's placement, routing, antenna, clocks, slack and electrical checks were run on the
+routed ECO database of the commit 9abbede netlist (``signoff run --only``, with ``[files]``
+pointing at ``build/backend``). Slack (36 items), clocks (16) and placement passed, antenna had
+nothing to judge, and electrical failed on one item::
+
+    fail port_buffers: 18 ports meet logic with no buffer or pad between: m_axis_tready,
+    s_axil_araddr[2], s_axil_araddr[3], s_axil_araddr[4], s_axil_araddr[5] and 13 more
+
+The clock tree stage now puts a buffer at every port before the tree is built (105 inputs and
+125 outputs took one), and the repairs leave them. In the next run electrical passed (13 of 13),
+with slack, clocks and placement still passing. Routing failed in both runs on the same 16 items
+as the router's checker, all at the bottom pins of the upper SRAM bands::
+
+    fail rules/Short/M4: 4 ... VSS and _025600_ at 146.508 130.284 um
+    fail shorts: 2 shorts: VSS to _025600_ on M4 at 146.508 130.284 um
+
+Sign-off leaves the spacing between the SRAMs' own obstructions out, so what remains is the pin
+access at the band joints. With the port buffers sign-off read a clock skew of 52 ps, port-register
+skew of 27 ps, a clock-pin slew of 38.9 ps at the typical corner and 446 ps of mean insertion.
+
+=============================  ==============  ==============
+Figure (sign-off, SS and FF)   Without port    With port
+                               buffers         buffers
+=============================  ==============  ==============
+Setup slack (ns)               0.128           0.108
+Hold slack (ns)                0.012           0.013
+Electrical items passed        12 of 13        13 of 13
+Routing items passed           3 of 6          3 of 6
+=============================  ==============  ==============
+
+Not run here: DRC, LVS, the power grid drop and the bench and logic checks. The whole back end,
+from the placed database to the views, took about ten minutes on four threads.

@@ -12,3 +12,4 @@ cts-1,03ab318-dirty,cts,86.2,0,10.3,,,121304,17726,"netlist of 9abbede; 2,867 ho
 groute-1,03ab318-dirty,global_route,103.8,0,10.1,0,,124413,18045,"netlist of 9abbede; 3,084 hold buffers"
 droute-1,03ab318-dirty,detail_route,114.8,0,6.4,0,104,124413,18045,"extracted; ctrl_clk 36 ps after core_clk at SS; markers at the abutting SRAM tiles"
 eco-1,03ab318-dirty,routed_eco,114.8,0,13.2,0,104,124664,18065,"extracted; one control delay buffer out, ctrl_clk within 9.6 ps (SS) and 0.8 ps (FF); 252 hold buffers"
+eco-2,3470509,routed_eco,108.3,0,12.6,0,104,124410,18031,"sign-off slack (SS setup, FF hold, extracted); buffer at every port; sign-off routing fails on 16 of the 104 markers, all at the SRAM band joints (4 shorts); electrical, clocks, slack, placement pass"
