@@ -27,6 +27,13 @@ TILES = 6
 BANDS = 3
 MATRIX_MASTER = "fakeram7_256x256"
 
+# The SRAMs block M1 to M4 over their whole outline, and M4 keeps 0.072 um from such wide metal. The
+# lowest pin of a band sits 0.048 um above its edge, so abutting bands leave it no legal access.
+# Ten M4 tracks between bands give it room. Side by side, the backs of two lane groups stand at
+# least 0.072 um apart, which the site grid rounds up to 0.122 um.
+BAND_GAP = 0.48
+TILE_GAP = 0.072
+
 # West and south strips
 SUPPORT_MASTER = "fakeram7_2048x39"
 POLY_MASTER = "fakeram7_64x21"
@@ -113,16 +120,19 @@ def matrix_slots(die, core, tile_size):
     group_pitch = snap_down((core[2] - MATRIX_WEST) / 3, SITE_WIDTH)
     west = round(core[2] - 3 * group_pitch, 4)
     top = snap_down(keepout_bottom, TRACK_PITCH)
+    band_pitch = tile_height + BAND_GAP
     slots = {}
+    channels = []
     for group in range(3):
         group_west = west + group * group_pitch
+        group_east = group_west + group_pitch - (TILE_GAP if group < 2 else 0.0)
+        east_x = snap_down(group_east - tile_width, SITE_WIDTH)
         for band in range(BANDS):
-            y = round(top - (BANDS - band) * tile_height, 4)
+            y = round(top - tile_height - (BANDS - 1 - band) * band_pitch, 4)
             slots[(group, band)] = (round(group_west, 4), y, "MY")
-            east_x = snap_down(group_west + group_pitch - tile_width, SITE_WIDTH)
             slots[(group + 3, band)] = (east_x, y, "R0")
-    channel = round(group_pitch - 2 * tile_width, 3)
-    return slots, channel
+        channels.append(east_x - group_west - tile_width)
+    return slots, round(min(channels), 3)
 
 
 def strip_slots(core, sizes):
