@@ -2,6 +2,21 @@
 include = "signoff/kgen.limits.toml"
 design = "design.json"
 
+# a flat block of about 120,000 cells: every tool gets three times its default time
+patience = 3
+
+# ctrl_clk is divided outside from the same root, rising with every second core_clk edge
+related_clocks = [["core_clk", "ctrl_clk"]]
+
+# layout outputs; -D layout=FOLDER judges a copy
+[vars]
+layout = "build/backend"
+
+[files]
+synth = "build/syn/kgen.v"
+def = "$layout/kgen.def"
+gds = "$layout/kgen.gds"
+
 # macros, with the bench's simulation models
 [[macro]]
 name = "fakeram7_256x256"
@@ -60,8 +75,9 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous outside the block and each enters a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are part of the scan chains and the reset pins are held inactive"
+
+# control port bits that no register field uses
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are word-aligned (address bits 1:0 are ignored), no writable field lies above bit 2, and only the lowest byte lane holds writable bits"
