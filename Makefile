@@ -28,7 +28,7 @@ SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 .PHONY: all synth early bench ci signoff clean-syn FORCE
 
-all: synth
+all: finish views
 
 synth: $(SYN_DIR)/kgen.v
 
@@ -83,8 +83,11 @@ ci-layout:
 
 ci: model-test ci-function ci-layout
 
+# The whole build to GDS and views, the sign-off run, then the project's own checks
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) verify SCAN_STAGE=5_detail_place
+	$(MAKE) flow-check
 
 clean-syn:
 	rm -rf $(SYN_DIR)
