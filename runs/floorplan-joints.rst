@@ -59,15 +59,22 @@ Router markers                   104                 0
  of which Metal Spacing          68                  0
  of which Corner Spacing         32                  0
  of which Short (M4)             4                   0
-Sign-off routing items failed    16                  see below
-Setup, slow, routed ECO (ps)     +96.4               +125.4
-Hold, fast, routed ECO (ps)      +13.3               +13.0
+Sign-off routing items failed    16                  0
+Setup, slow, flow timer (ps)     +96.4               +125.4
+Hold, fast, flow timer (ps)      +13.3               +13.0
 ctrl_clk - core_clk, slow (ps)   +8.1                +13.4
 ctrl_clk - core_clk, fast (ps)   +0.1                +8.4
 SRAM clock lead, slow (ps)       45.8 to 85.0        48.8 to 75.8
 Wire length, routed (um)         1,580,240           1,561,331
 Cells without fill               124,410             124,095
 ===============================  ==================  ==================
+
+Sign-off's routing check passed all 5 of its items and LVS all 7 (the SRAMs are black boxes
+taken as their LEF pins, and asap7 has no LVS deck, so the GDS's wires were traced to the cells'
+pins)::
+
+    PASS  lvs          7 of 7 items passed, 364 s
+    PASS  routing      5 of 5 items passed, 1424 s
 
 The placed database read +100.3 ps against +111.6 ps before, and global routing had no overflow.
 The routed ECO stage took out one of the twelve control-clock delay buffers and inserted 575
@@ -79,6 +86,10 @@ for the GDS merge.
 
 Open
 ----
+
+Sign-off's slack (36 of 36 items) and electrical (13 of 13) checks passed on this layout. Its
+clocks check was stopped before it finished and is unchecked here.
+
 
 The floorplan check (``scripts/check_floorplan.py``) still expects abutting bands and
 back-to-back tiles, so it fails those two items on this layout::

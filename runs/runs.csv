@@ -13,3 +13,6 @@ groute-1,03ab318-dirty,global_route,103.8,0,10.1,0,,124413,18045,"netlist of 9ab
 droute-1,03ab318-dirty,detail_route,114.8,0,6.4,0,104,124413,18045,"extracted; ctrl_clk 36 ps after core_clk at SS; markers at the abutting SRAM tiles"
 eco-1,03ab318-dirty,routed_eco,114.8,0,13.2,0,104,124664,18065,"extracted; one control delay buffer out, ctrl_clk within 9.6 ps (SS) and 0.8 ps (FF); 252 hold buffers"
 eco-2,3470509,routed_eco,108.3,0,12.6,0,104,124410,18031,"sign-off slack (SS setup, FF hold, extracted); buffer at every port; sign-off routing fails on 16 of the 104 markers, all at the SRAM band joints (4 shorts); electrical, clocks, slack, placement pass"
+place-fp,664e7fb-dirty,detail_place,100.3,0,,0.0982,,117098,17276,"netlist of 9abbede; matrix bands 0.48 um apart, back-to-back tiles 0.122 um apart; overflow is global placement density overflow; area is cells after repair"
+droute-fp,664e7fb-dirty,detail_route,125.4,0,7.0,0,0,123521,17980,"extracted; SRAM joint gaps; no marker left from the router's checker"
+eco-fp,664e7fb-dirty,routed_eco,125.4,0,13.0,0,0,124095,18026,"extracted; SRAM joint gaps; ctrl_clk 13.4 ps after core_clk (SS), 8.4 ps (FF); 575 hold buffers; sign-off routing 5 of 5 and LVS 7 of 7 passed"

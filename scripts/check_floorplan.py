@@ -24,6 +24,8 @@ POLY_MASTER = "fakeram7_64x21"
 STAGING_MASTER = "fakeram7_64x256"
 MATRIX_WEST = 70.0
 MIN_CHANNEL = 38.0
+BAND_GAP = 0.48
+TILE_GAP = 0.072
 SUPPORT_WEST = 8.0
 POLY_REACH = 10.0
 SITE_WIDTH = 0.054
@@ -475,8 +477,12 @@ def check_macros(report, layout, masters, core, tile_pattern, band_pattern):
     order = sorted(range(6), key=lambda t: min(columns[t]))
     report.check("matrix", order == [0, 3, 1, 4, 2, 5], f"columns west to east are tiles {order} (planned 0 3 1 4 2 5)")
 
-    stacked = all(abs(boxes[matrix[(t, b + 1)]][1] - boxes[matrix[(t, b)]][3]) < 1e-6 for t in range(6) for b in range(2))
-    report.check("matrix", stacked, "bands abut, band 0 at the bottom")
+    # The SRAMs block M1 to M4 over their outline, so stacked bands keep ten M4 tracks between them
+    # for the lowest pins, and back-to-back tiles keep M4's spacing to wide metal.
+    band_gaps = [boxes[matrix[(t, b + 1)]][1] - boxes[matrix[(t, b)]][3] for t in range(6) for b in range(2)]
+    stacked = all(BAND_GAP - 1e-6 <= gap <= BAND_GAP + TRACK_PITCH for gap in band_gaps)
+    report.check("matrix", stacked,
+                 f"bands stacked {BAND_GAP:g} um apart, band 0 at the bottom (gaps {min(band_gaps):.3f} to {max(band_gaps):.3f} um)")
     keepout = keepout_box(layout)
     top = max(boxes[name][3] for name in matrix.values())
     report.check("matrix", keepout[1] - TRACK_PITCH - 1e-6 <= top <= keepout[1] + 1e-6,
@@ -491,8 +497,8 @@ def check_macros(report, layout, masters, core, tile_pattern, band_pattern):
     report.check("matrix", min(channels) >= MIN_CHANNEL,
                  f"lane channels {' '.join(f'{c:.2f}' for c in channels)} um wide (at least {MIN_CHANNEL:g})")
     backs = [boxes[matrix[(k + 1, 0)]][0] - boxes[matrix[(k + 3, 0)]][2] for k in range(2)]
-    report.check("matrix", all(-1e-6 <= gap < SITE_WIDTH for gap in backs),
-                 f"back-to-back tiles abut (gaps {' '.join(f'{g:.3f}' for g in backs)} um)")
+    report.check("matrix", all(TILE_GAP - 1e-6 <= gap < TILE_GAP + 2 * SITE_WIDTH for gap in backs),
+                 f"back-to-back tiles {TILE_GAP:g} um apart or one site more (gaps {' '.join(f'{g:.3f}' for g in backs)} um)")
 
     # West and south strips
     def single(master):
