@@ -12,6 +12,7 @@ module kgen_tb;
   localparam int PASSES = 768;
   localparam int BATCH_CYCLES = 256;
   localparam int FILL_CYCLES = 768 * 85;
+  localparam int FILL_LIMIT = 768 * 12 + 768 * 76 + 256;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CTRL_RESET_CYCLES = 8;
 
@@ -193,21 +194,33 @@ module kgen_tb;
   logic [63:0] deficient_frame [0:FRAME_BEATS-1];
   logic [63:0] key_beats [0:KEY_BEATS-1];
   logic [11:0] deficient_pivot [0:0];
+  logic [63:0] distant_frame [0:FRAME_BEATS-1];
+  logic [11:0] distant_pivot [0:0];
+
+  localparam int FULL_RANK = 0;
+  localparam int RANK_DEFICIENT = 1;
+  localparam int DISTANT_ROW = 2;
 
   task automatic load_cases();
     full_rank_frame[FRAME_BEATS-1] = '1;
     deficient_frame[FRAME_BEATS-1] = '1;
+    distant_frame[FRAME_BEATS-1] = '1;
     key_beats[0] = '1;
     key_beats[KEY_BEATS-1] = '1;
     deficient_pivot[0] = '1;
+    distant_pivot[0] = '1;
     $readmemh("tests/cases/full_rank_frame.hex", full_rank_frame);
     $readmemh("tests/cases/full_rank_key.hex", key_beats);
     $readmemh("tests/cases/rank_deficient_frame.hex", deficient_frame);
     $readmemh("tests/cases/rank_deficient_pivot.hex", deficient_pivot);
+    $readmemh("tests/cases/distant_row_frame.hex", distant_frame);
+    $readmemh("tests/cases/distant_row_pivot.hex", distant_pivot);
     check(full_rank_frame[FRAME_BEATS-1][63:36] == 0, "full_rank_frame.hex is missing or short");
     check(deficient_frame[FRAME_BEATS-1][63:36] == 0, "rank_deficient_frame.hex is missing or short");
+    check(distant_frame[FRAME_BEATS-1][63:36] == 0, "distant_row_frame.hex is missing or short");
     check(key_beats[0] != '1 && key_beats[KEY_BEATS-1] != '1, "full_rank_key.hex is missing or short");
     check(deficient_pivot[0] < PASSES, "rank_deficient_pivot.hex is missing or out of range");
+    check(distant_pivot[0] < PASSES, "distant_row_pivot.hex is missing or out of range");
   endtask
 
   // Rising edges taken with each reset pin low, counting the coming one.
@@ -227,6 +240,7 @@ module kgen_tb;
   // polynomial beat, otherwise high until the beat with tlast, and then low
   // until the next START.
   int in_count = 0;
+  longint in_last_cycle = 0;
   bit in_forbidden = 1'b1;
   int ready_gap = 0;
   bit ready_high = 1'b0;
@@ -256,8 +270,10 @@ module kgen_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         in_count++;
         ready_high = 1'b0;
-        if (s_axis_tlast)
+        if (s_axis_tlast) begin
           in_forbidden = 1'b1;
+          in_last_cycle = core_cycle;
+        end
         else if (in_count <= POLY_BEATS)
           ready_gap = 2;
         else if (in_count < FRAME_BEATS)
@@ -300,9 +316,13 @@ module kgen_tb;
 
   // Frames. The unused fields of beats 22 and 1,185 carry noise, which the
   // loader must ignore.
-  task automatic take_frame(input bit deficient);
+  task automatic take_frame(input int kind);
     for (int index = 0; index < FRAME_BEATS; index++) begin
-      frame_data[index] = deficient ? deficient_frame[index] : full_rank_frame[index];
+      case (kind)
+        RANK_DEFICIENT: frame_data[index] = deficient_frame[index];
+        DISTANT_ROW: frame_data[index] = distant_frame[index];
+        default: frame_data[index] = full_rank_frame[index];
+      endcase
       frame_last[index] = 1'b0;
     end
     frame_data[POLY_BEATS-1][35:12] = 24'($urandom) | 24'h801001;
@@ -319,7 +339,7 @@ module kgen_tb;
 
   task automatic take_shuffled_frame();
     logic [11:0] support [0:PASSES-1];
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     for (int index = 0; index < PASSES; index++) begin
       order[index] = index;
       support[index] = frame_data[POLY_BEATS + index / 3][12 * (index % 3) +: 12];
@@ -348,19 +368,19 @@ module kgen_tb;
   endtask
 
   task automatic take_reserved_bit_frame(input int beat, input int bit_index);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     frame_data[beat-1][bit_index] = 1'b1;
   endtask
 
   task automatic take_early_last_frame(input int beat);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     frame_last[FRAME_BEATS-1] = 1'b0;
     frame_last[beat-1] = 1'b1;
     frame_length = beat;
   endtask
 
   task automatic take_late_last_frame(input int extra);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     frame_last[FRAME_BEATS-1] = 1'b0;
     for (int index = FRAME_BEATS; index < FRAME_BEATS + extra; index++) begin
       frame_data[index] = {28'h0, 36'($urandom)};
@@ -471,9 +491,14 @@ module kgen_tb;
   logic [31:0] r_held_data;
   logic [1:0] r_held_resp;
   bit irq_quiet = 1'b0;
+  logic irq_before = 1'b0;
+  longint irq_rise_cycle = 0;
 
   task automatic watch_control();
     if (checks_on) begin
+      if (irq && !irq_before)
+        irq_rise_cycle = core_cycle;
+      irq_before = irq;
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
                       s_axil_rvalid, s_axil_rdata, s_axil_rresp, irq}))
         fail("AXI4-Lite output or irq is unknown");
@@ -787,7 +812,7 @@ module kgen_tb;
     read_lanes(lanes);
     write_register(IRQ_ENABLE, 32'h7);
     irq_quiet = 1'b1;
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     expect_key();
     start_candidate();
     start_cycle = core_cycle;
@@ -819,7 +844,42 @@ module kgen_tb;
     $display("FIGURE cycles %0d", out_last_cycle - start_cycle);
   endtask
 
-  // Rank-deficient candidate, then a full-rank one with its support shuffled
+  // A candidate that fails at the given pivot. Its RETRY event comes (pivot + 1) passes after the fill,
+  // which moves the identity at 12 cycles a column and H at 76. FILL_LIMIT leaves 256 cycles on top
+  // for the first H column, the column bus and the event's way to irq.
+  task automatic rank_failure(input int kind, input int pivot, input int lanes, input int candidates,
+                              input string what);
+    longint fill;
+
+    take_frame(kind);
+    irq_quiet = 1'b1;
+    start_candidate();
+    send_frame(0);
+    expect_register(STATUS, BUSY, $sformatf("while the candidate with %s runs", what));
+    irq_quiet = 1'b0;
+    irq_rise_cycle = 0;
+    await_register(STATUS, BUSY, 32'h0, FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
+                   $sformatf("at the end of the candidate with %s", what));
+    expect_register(STATUS, RETRY, $sformatf("after a rank failure on %s", what));
+    await_irq(1'b1, "after RETRY with its event enabled");
+    expect_register(IRQ_STATUS, EVENT_RETRY, $sformatf("after a rank failure on %s", what));
+    expect_register(FAIL_PIVOT, 32'(pivot), $sformatf("after a rank failure on %s", what));
+    expect_register(ELIM_CYCLES, 32'((pivot + 1) * pass_cycles(lanes)), $sformatf("after a rank failure on %s", what));
+    expect_register(CANDIDATES, 32'(candidates), $sformatf("after a rank failure on %s", what));
+
+    fill = irq_rise_cycle - in_last_cycle - (pivot + 1) * pass_cycles(lanes);
+    $display("rank failure at pivot %0d: %0d cycles from the last beat to irq, %0d left for the fill",
+             pivot, irq_rise_cycle - in_last_cycle, fill);
+    check(irq_rise_cycle > in_last_cycle && fill <= FILL_LIMIT,
+          $sformatf("RETRY at pivot %0d came %0d cycles after the last beat, which leaves %0d for the fill, over %0d",
+                    pivot, irq_rise_cycle - in_last_cycle, fill, FILL_LIMIT));
+    clear_events(EVENT_RETRY);
+    await_irq(1'b0, "after RETRY was cleared");
+  endtask
+
+  // Rank-deficient candidates, then a full-rank one with its support shuffled. The second deficient
+  // one opens pass 63 with a zero at row 63 and a single one below it, at row 324, so the pivot search
+  // has to reach seventeen 16-row groups down.
   task automatic test_retry();
     int lanes;
     int pivot = int'(deficient_pivot[0]);
@@ -827,24 +887,11 @@ module kgen_tb;
 
     read_lanes(lanes);
     write_register(IRQ_ENABLE, EVENT_RETRY);
-    irq_quiet = 1'b1;
     out_expected = 1'b0;
-    take_frame(1'b1);
-    start_candidate();
-    send_frame(0);
-    expect_register(STATUS, BUSY, "while the rank-deficient candidate runs");
-    irq_quiet = 1'b0;
-    await_register(STATUS, BUSY, 32'h0, FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
-                   "at the end of the rank-deficient candidate");
-    expect_register(STATUS, RETRY, "after a rank failure");
-    await_irq(1'b1, "after RETRY with its event enabled");
-    expect_register(IRQ_STATUS, EVENT_RETRY, "after a rank failure");
-    expect_register(FAIL_PIVOT, 32'(pivot), "after a rank failure");
-    expect_register(ELIM_CYCLES, 32'((pivot + 1) * pass_cycles(lanes)), "after a rank failure");
+    rank_failure(RANK_DEFICIENT, pivot, lanes, 1, "a repeated support element");
     expect_register(PRODUCT_CYCLES, 32'h0, "with no product phase since reset");
-    expect_register(CANDIDATES, 32'h1, "after a rank failure");
-    clear_events(EVENT_RETRY);
-    await_irq(1'b0, "after RETRY was cleared");
+    pivot = int'(distant_pivot[0]);
+    rank_failure(DISTANT_ROW, pivot, lanes, 2, "a distant row");
 
     write_register(IRQ_ENABLE, EVENT_KEY_DONE);
     take_shuffled_frame();
@@ -853,8 +900,8 @@ module kgen_tb;
     start_candidate();
     send_frame(10);
     expect_register(STATUS, BUSY, "after the next candidate started");
-    expect_register(CANDIDATES, 32'h2, "during the second candidate");
-    expect_register(FAIL_PIVOT, 32'(pivot), "during the second candidate");
+    expect_register(CANDIDATES, 32'h3, "during the full-rank candidate");
+    expect_register(FAIL_PIVOT, 32'(pivot), "during the full-rank candidate");
 
     // core reset in the middle of the key
     cut = 200 + $urandom_range(KEY_BEATS - 2000);
@@ -932,7 +979,7 @@ module kgen_tb;
     format_case("tlast late by several beats", 30, candidates);
 
     // A well-formed frame after all of these is taken without an error.
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     out_expected = 1'b0;
     start_candidate();
     send_frame(5);
@@ -953,7 +1000,7 @@ module kgen_tb;
     read_lanes(lanes);
     write_register(IRQ_ENABLE, 32'h7);
     irq_quiet = 1'b1;
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     expect_key();
     sink_stall_percent = 25;
     sink_long_cycles = 3000;
@@ -1016,7 +1063,7 @@ module kgen_tb;
     int cut = $urandom_range(5, FRAME_BEATS - 10);
 
     write_register(IRQ_ENABLE, EVENT_FORMAT_ERROR);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     out_expected = 1'b0;
     start_candidate();
     fork
@@ -1035,7 +1082,7 @@ module kgen_tb;
   endtask
 
   task automatic reset_during_elimination(input int lanes);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     out_expected = 1'b0;
     start_candidate();
     send_frame(0);
@@ -1169,7 +1216,7 @@ module kgen_tb;
     int offset = $urandom_range(12);
 
     write_register(IRQ_ENABLE, 32'h7);
-    take_frame(1'b0);
+    take_frame(FULL_RANK);
     out_expected = 1'b0;
     start_candidate();
     if (with_event) begin
