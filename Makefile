@@ -58,9 +58,9 @@ early: $(EARLY_INPUT)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench
 
-# Continuous integration: the model's tests, the bench with mutants, the flow through global
-# placement with its floorplan, scan and equivalence checks, and the early sign-off run on the
-# placed design. Each sign-off run writes to its own folder, since a run empties it first.
+# Continuous integration: the model's tests, the bench with coverage (90% of lines and branches)
+# and mutants, the flow through global placement with its floorplan, scan and equivalence checks,
+# and the early sign-off run on the placed design. Each sign-off run writes to its own folder, since a run empties it first.
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
 
@@ -70,7 +70,7 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 ci-layout:
 	$(MAKE) global-place
@@ -86,8 +86,8 @@ ci: model-test ci-function ci-layout
 # The whole build to GDS and views, the sign-off run, then the project's own checks
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) verify SCAN_STAGE=5_detail_place
-	$(MAKE) flow-check
+	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
+	$(MAKE) flow-check-final
 
 clean-syn:
 	rm -rf $(SYN_DIR)

@@ -46,11 +46,13 @@ fourstate: $(SYN_DIR)/kgen.v
 	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
 
-# Scan shift through every chain of the stitched netlist
+# Scan shift through every chain of the stitched netlist: by default the placed one, and in
+# `make signoff` the final routed netlist (SCAN_NETLIST)
 SCAN_STAGE ?= 5_detail_place
+SCAN_NETLIST ?= $(FLOW_DIR)/$(SCAN_STAGE).v
 
-scan-shift: $(FLOW_DIR)/$(SCAN_STAGE).odb
-	$(call rvt_copy,$(FLOW_DIR)/$(SCAN_STAGE).v,$(VERIFY_DIR)/scan/netlist.v)
+scan-shift: $(SCAN_NETLIST)
+	$(call rvt_copy,$(SCAN_NETLIST),$(VERIFY_DIR)/scan/netlist.v)
 	rm -f $(VERIFY_DIR)/scan/trace.txt
 	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_scan.f +trace=$(VERIFY_DIR)/scan/trace.txt \
 	    $(VERIFY_DIR)/scan/netlist.v > $(VERIFY_DIR)/scan/simulation.log 2>&1 || \

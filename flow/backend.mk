@@ -19,7 +19,7 @@ define backend_stage
 	@grep -E "^(cts:|route:|finish:|worst slack|tns|Design area)" $(BACKEND_DIR)/$(1).log || true
 endef
 
-.PHONY: cts global-route detail-route eco finish gds pictures views clean-backend
+.PHONY: cts global-route detail-route eco finish gds pictures views flow-check-final clean-backend
 
 cts: $(BACKEND_DIR)/6_cts.odb
 global-route: $(BACKEND_DIR)/7_global_route.odb
@@ -46,6 +46,11 @@ $(BACKEND_DIR)/8_detail_route.odb: flow/8_detail_route.tcl $(BACKEND_DIR)/7_glob
 
 $(BACKEND_DIR)/8_eco.odb: flow/8_eco.tcl $(BACKEND_DIR)/8_detail_route.odb $(FLOW_SDC) $(BACKEND_COMMON)
 	$(call backend_stage,8_eco)
+
+# The floorplan, keep-out, layer, threshold-voltage and scan targets on the final layout
+flow-check-final: $(BACKEND_DIR)/kgen.def $(FLOW_DIR)/1_floorplan.odb
+	python3 scripts/check_floorplan.py --placed $(BACKEND_DIR)/kgen.def --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --settings flow/settings.tcl
 
 # Final database, DEF and netlist, written before any extraction
 $(BACKEND_DIR)/kgen.def: flow/9_finish.tcl $(BACKEND_DIR)/$(ROUTED_STAGE).odb $(FLOW_SDC) $(BACKEND_COMMON)

@@ -63,7 +63,8 @@ flow-check: $(FLOW_DIR)/$(FLOW_CHECK_STAGE).odb
 	python3 scripts/check_floorplan.py --placed $(FLOW_DIR)/$(FLOW_CHECK_STAGE).def \
 	    --floorplan $(FLOW_DIR)/1_floorplan.def --settings flow/settings.tcl
 
-# The check must fail on a layout with a pin on the wrong edge
+# The check must fail on a layout with a pin on the wrong edge, and on one with wiring in the
+# keep-out and too many SLVT cells
 flow-check-case:
 	@mkdir -p $(FLOW_DIR)
 	@if python3 scripts/check_floorplan.py --only pins --placed tests/cases/floorplan_pin_wrong_edge.def \
@@ -72,6 +73,13 @@ flow-check-case:
 	@grep -q "FAIL.*m_axis_tdata\[3\] on west, not south" $(FLOW_DIR)/check_case.log || \
 	    { cat $(FLOW_DIR)/check_case.log; echo "check_floorplan failed for another reason" >&2; exit 1; }
 	@echo "check_floorplan rejects the pin on the wrong edge"
+	@if python3 scripts/check_floorplan.py --only keepout,vt --placed tests/cases/floorplan_keepout_slvt.def \
+	    > $(FLOW_DIR)/check_case_keepout.log 2>&1; then \
+	    cat $(FLOW_DIR)/check_case_keepout.log; echo "check_floorplan passed M3 wiring in the keep-out and 50% SLVT" >&2; exit 1; fi
+	@grep -q "FAIL.*no signal wire or via below M6 inside it (1 found, first n1 on M3)" $(FLOW_DIR)/check_case_keepout.log && \
+	    grep -q "FAIL.*SLVT 1 of 2 cells" $(FLOW_DIR)/check_case_keepout.log || \
+	    { cat $(FLOW_DIR)/check_case_keepout.log; echo "check_floorplan failed for another reason" >&2; exit 1; }
+	@echo "check_floorplan rejects signal wiring in the keep-out and an SLVT share over 25%"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

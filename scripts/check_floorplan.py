@@ -35,6 +35,12 @@ TRACK_PITCH = 0.048
 OUTPUT_STREAM_EAST = 130.0
 MIDDLE_BAND = (0.25, 0.75)
 
+# Threshold-voltage share (Kanab-KGEN requirements, Targets): SLVT at most 25% of cells.
+# Physical-only cells (fill, taps, decap) are left out of the count, so they can't dilute it.
+SLVT_SHARE = 0.25
+SLVT_SUFFIX = "_ASAP7_75t_SL"
+PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
 # Layers
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYER = "M9"
@@ -233,18 +239,43 @@ def read_def(path):
 
     layout["nets"] = {}
     layout["routed_layers"] = defaultdict(set)
+    layout["signal_segments"] = []
     for statement in statements(section(text, "NETS")):
         name = re.match(r"-\s+(\S+)", statement).group(1)
         head = statement.split("+", 1)[0]
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         layout["nets"][name] = connections
-        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
+        for segment in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\b|\bNEW\b", statement)[1:]:
+            layer = re.match(r"\s*(\S+)", segment)
+            if not layer:
+                continue
+            layer = layer.group(1)
             layout["routed_layers"][layer].add(name)
+            # the segment's extent: its points, with '*' repeating the last coordinate, and any RECT
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment.split("RECT")[0]):
+                px = points[-1][0] if x == "*" else int(x) / unit
+                py = points[-1][1] if y == "*" else int(y) / unit
+                points.append((px, py))
+            if not points:
+                continue
+            box = [min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points)]
+            rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", segment)
+            if rect:
+                dx1, dy1, dx2, dy2 = (int(v) / unit for v in rect.groups())
+                box = [box[0] + dx1, box[1] + dy1, box[2] + dx2, box[3] + dy2]
+            layout["signal_segments"].append((name, layer, tuple(box)))
     return layout
 
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(box, outer):
+    """A possibly zero-width box (a via point or a straight wire's centre line) inside or across outer."""
+    return box[0] < outer[2] and outer[0] < box[2] + 1e-9 and box[1] < outer[3] and outer[1] < box[3] + 1e-9 \
+        if box[0] == box[2] or box[1] == box[3] else overlaps(box, outer)
 
 
 def covers(outer, inner):
@@ -306,11 +337,12 @@ def check_outline(report, layout, masters, floorplan, core):
                      f"starting utilization {utilization:.4f} = ({cells:.0f} + {macros:.0f}) um2 / core (target {UTILIZATION})")
 
     placed_cells = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-                       for c in layout["components"].values() if not masters[c["master"]]["class"].startswith("BLOCK"))
+                       for c in layout["components"].values()
+                       if not masters[c["master"]]["class"].startswith("BLOCK") and not PHYSICAL_ONLY.match(c["master"]))
     placed_macros = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                         for c in layout["components"].values() if masters[c["master"]]["class"].startswith("BLOCK"))
     report.note("utilization", f"placed utilization {(placed_cells + placed_macros) / core_area:.4f} "
-                               f"with taps, scan and repair ({placed_cells:.0f} um2 of cells)")
+                               f"with scan and repair, without fill, taps and decap ({placed_cells:.0f} um2 of cells)")
 
 
 def keepout_box(layout):
@@ -343,6 +375,15 @@ def check_keepout(report, layout, masters, vias):
             low.append(f"{net} {kind} {name}")
     report.check("keep-out", not low, "no supply shape below M6 inside it" +
                  (f" ({len(low)} found, first {low[0]})" if low else ""))
+
+    if layout["signal_segments"]:
+        # a segment's layer is its own, or a via's lower layer: both must be M6 or above
+        low = [(net, layer) for net, layer, box in layout["signal_segments"]
+               if layer_level(layer) < 6 and touches(box, keepout)]
+        report.check("keep-out", not low, "no signal wire or via below M6 inside it" +
+                     (f" ({len(low)} found, first {low[0][0]} on {low[0][1]})" if low else ""))
+    else:
+        report.note("keep-out", "the layout has no signal routing, so routing inside it is not judged")
 
     pins = [name for name, pin in layout["pins"].items()
             if pin["use"] == "SIGNAL" and any(overlaps(rect, keepout) for _, rect in pin["shapes"])]
@@ -532,6 +573,17 @@ def check_layers(report, layout, settings):
     report.check("layers", not high, "no signal wiring above M7" + (f" ({' '.join(high)})" if high else ""))
     supply_top = {name for _, kind, name, _ in layout["special_shapes"] if kind == "wire"}
     report.check("layers", {"M8", "M9"} <= supply_top, "supply straps on M8 and M9")
+
+
+def check_vt(report, layout):
+    cells = [c["master"] for c in layout["components"].values()
+             if "_ASAP7_75t_" in c["master"] and not PHYSICAL_ONLY.match(c["master"])]
+    if not cells:
+        report.check("vt", False, "no standard cell found, so the SLVT share can't be judged")
+        return
+    slvt = sum(1 for master in cells if master.endswith(SLVT_SUFFIX))
+    share = slvt / len(cells)
+    report.check("vt", share <= SLVT_SHARE, f"SLVT {slvt} of {len(cells)} cells ({share:.1%}, limit {SLVT_SHARE:.0%})")
 
 
 # Connectivity
@@ -725,7 +777,7 @@ def check_density(report, layout, masters):
     wanted = set()
     for name, component in netlist.by_name.items():
         master = masters[component["master"]]
-        if master["class"].startswith("BLOCK") or not component["origin"]:
+        if master["class"].startswith("BLOCK") or not component["origin"] or PHYSICAL_ONLY.match(component["master"]):
             continue
         width, height = master["size"]
         key = (int((component["origin"][0] + width / 2) // DENSITY_BIN), int((component["origin"][1] + height / 2) // DENSITY_BIN))
@@ -763,10 +815,10 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
     parser.add_argument("--lef", action="append", help="LEF files; default the ASAP7 platform's")
-    parser.add_argument("--only", help="comma-separated groups: outline, keepout, pins, macros, layers, scan, density")
+    parser.add_argument("--only", help="comma-separated groups: outline, keepout, pins, macros, layers, vt, scan, density")
     args = parser.parse_args()
 
-    groups = set(args.only.split(",")) if args.only else {"outline", "keepout", "pins", "macros", "layers", "scan", "density"}
+    groups = set(args.only.split(",")) if args.only else {"outline", "keepout", "pins", "macros", "layers", "vt", "scan", "density"}
     lefs = args.lef or default_lefs()
     missing = [path for path in lefs + [args.placed] + ([args.floorplan] if args.floorplan else []) if not os.path.exists(path)]
     if missing:
@@ -797,6 +849,8 @@ def main():
             check_macros(report, layout, masters, core, tile_pattern, band_pattern)
     if "layers" in groups:
         check_layers(report, layout, settings)
+    if "vt" in groups:
+        check_vt(report, layout)
     if "scan" in groups:
         check_scan(report, layout, masters, settings)
     if "density" in groups:

@@ -79,7 +79,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/kgen.toml --only lock,design,bench,mutants`, the flow
+It runs the model's tests, `signoff run signoff/kgen.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with the floorplan check (and the check's bad case), equivalence of the
 placed netlist with the RTL, the four-state reset run, the scan shift through all 16 chains, and
 `signoff run --early` on the placed design. Other targets:
