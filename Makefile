@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/kgen.toml
 SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
+include flow/stamps.mk
 include flow/flow.mk
 include flow/backend.mk
 
@@ -83,11 +84,12 @@ ci-layout:
 
 ci: model-test ci-function ci-layout
 
-# The whole build to GDS and views, the sign-off run, then the project's own checks
+# The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
+# four-state reset run, scan shift on the final netlist, the layout targets and the clock report
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
-	$(MAKE) flow-check-final
+	$(MAKE) flow-check-final clock-report
 
 clean-syn:
 	rm -rf $(SYN_DIR)

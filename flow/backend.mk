@@ -3,7 +3,7 @@
 BACKEND_DIR := $(BUILD)/backend
 BACKEND_HOOKS ?= tools/hooks
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BACKEND_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(BACKEND_HOOKS)
-BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/backend.mk $(wildcard $(BACKEND_HOOKS)/*.tcl)
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl $(wildcard $(BACKEND_HOOKS)/*.tcl)
 BACKEND_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
@@ -11,15 +11,16 @@ PYTHON_EXE ?= python3
 # violations. ROUTED_STAGE=8_detail_route leaves it out.
 ROUTED_STAGE ?= 8_eco
 
-# Each stage runs from the database of the one before, in a session of its own
+# Each stage runs from the database of the one before, in a session of its own;
+# $(call backend_stage,NAME,SCRIPT,ENVIRONMENT)
 define backend_stage
 	@mkdir -p $(BACKEND_DIR)
 	@test -n "$(PNR)" || { echo "PNR is not set: the tools include gives the place-and-route command" >&2; exit 1; }
-	$(BACKEND_ENV) $(2) $(PNR) $< > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -30 $(BACKEND_DIR)/$(1).log; exit 1; }
+	$(BACKEND_ENV) $(3) $(PNR) $(2) > $(BACKEND_DIR)/$(1).log 2>&1 || { tail -30 $(BACKEND_DIR)/$(1).log; exit 1; }
 	@grep -E "^(cts:|route:|finish:|worst slack|tns|Design area)" $(BACKEND_DIR)/$(1).log || true
 endef
 
-.PHONY: cts global-route detail-route eco finish gds pictures views flow-check-final clean-backend
+.PHONY: cts global-route detail-route eco finish gds pictures views flow-check-final clock-report clean-backend
 
 cts: $(BACKEND_DIR)/6_cts.odb
 global-route: $(BACKEND_DIR)/7_global_route.odb
@@ -30,22 +31,27 @@ gds: $(BACKEND_DIR)/kgen.gds
 pictures: $(BACKEND_DIR)/kgen.png $(BACKEND_DIR)/kgen_congestion.png
 
 # The placed database is copied, so that the placement folder is only read
-$(BACKEND_DIR)/5_detail_place.odb: $(FLOW_DIR)/5_detail_place.odb
+$(eval $(call inputs_of,$(BACKEND_DIR)/5_detail_place.odb,$(FLOW_DIR)/5_detail_place.odb $(FLOW_DIR)/floorplan_plan.tcl))
+$(BACKEND_DIR)/5_detail_place.odb:
 	@mkdir -p $(BACKEND_DIR)
 	cp $(FLOW_DIR)/floorplan_plan.tcl $(BACKEND_DIR)/
-	cp $< $@
+	cp $(FLOW_DIR)/5_detail_place.odb $@
 
-$(BACKEND_DIR)/6_cts.odb: flow/6_cts.tcl $(BACKEND_DIR)/5_detail_place.odb $(FLOW_SDC) $(BACKEND_COMMON)
-	$(call backend_stage,6_cts)
+$(eval $(call inputs_of,$(BACKEND_DIR)/6_cts.odb,flow/6_cts.tcl $(BACKEND_DIR)/5_detail_place.odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/6_cts.odb:
+	$(call backend_stage,6_cts,flow/6_cts.tcl)
 
-$(BACKEND_DIR)/7_global_route.odb: flow/7_global_route.tcl $(BACKEND_DIR)/6_cts.odb $(FLOW_SDC) $(BACKEND_COMMON)
-	$(call backend_stage,7_global_route)
+$(eval $(call inputs_of,$(BACKEND_DIR)/7_global_route.odb,flow/7_global_route.tcl $(BACKEND_DIR)/6_cts.odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/7_global_route.odb:
+	$(call backend_stage,7_global_route,flow/7_global_route.tcl)
 
-$(BACKEND_DIR)/8_detail_route.odb: flow/8_detail_route.tcl $(BACKEND_DIR)/7_global_route.odb $(FLOW_SDC) $(BACKEND_COMMON)
-	$(call backend_stage,8_detail_route)
+$(eval $(call inputs_of,$(BACKEND_DIR)/8_detail_route.odb,flow/8_detail_route.tcl $(BACKEND_DIR)/7_global_route.odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/8_detail_route.odb:
+	$(call backend_stage,8_detail_route,flow/8_detail_route.tcl)
 
-$(BACKEND_DIR)/8_eco.odb: flow/8_eco.tcl $(BACKEND_DIR)/8_detail_route.odb $(FLOW_SDC) $(BACKEND_COMMON)
-	$(call backend_stage,8_eco)
+$(eval $(call inputs_of,$(BACKEND_DIR)/8_eco.odb,flow/8_eco.tcl $(BACKEND_DIR)/8_detail_route.odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/8_eco.odb:
+	$(call backend_stage,8_eco,flow/8_eco.tcl)
 
 # The floorplan, keep-out, layer, threshold-voltage and scan targets on the final layout
 flow-check-final: $(BACKEND_DIR)/kgen.def $(FLOW_DIR)/1_floorplan.odb
@@ -53,11 +59,13 @@ flow-check-final: $(BACKEND_DIR)/kgen.def $(FLOW_DIR)/1_floorplan.odb
 	    --settings flow/settings.tcl
 
 # Final database, DEF and netlist, written before any extraction
-$(BACKEND_DIR)/kgen.def: flow/9_finish.tcl $(BACKEND_DIR)/$(ROUTED_STAGE).odb $(FLOW_SDC) $(BACKEND_COMMON)
-	$(call backend_stage,9_finish,ROUTED_STAGE=$(ROUTED_STAGE))
+$(eval $(call inputs_of,$(BACKEND_DIR)/kgen.def,flow/9_finish.tcl $(BACKEND_DIR)/$(ROUTED_STAGE).odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/kgen.def:
+	$(call backend_stage,9_finish,flow/9_finish.tcl,ROUTED_STAGE=$(ROUTED_STAGE))
 
 # GDS from the DEF, with the cells' own layouts as instances; the SRAMs stay black boxes
-$(BACKEND_DIR)/kgen.gds: flow/gds_merge.py $(BACKEND_DIR)/kgen.def
+$(eval $(call inputs_of,$(BACKEND_DIR)/kgen.gds,flow/gds_merge.py $(BACKEND_DIR)/kgen.def))
+$(BACKEND_DIR)/kgen.gds:
 	$(PYTHON_EXE) flow/gds_merge.py --def $(BACKEND_DIR)/kgen.def --tech $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
 	    --lef $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(FLOW_LEFS)) \
 	    $(foreach vt,R L SL,--gds $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -66,14 +74,16 @@ $(BACKEND_DIR)/kgen.gds: flow/gds_merge.py $(BACKEND_DIR)/kgen.def
 
 # The viewer draws from the DEF, since it cannot read the router's database. It leaves out cells
 # smaller than a pixel, so the layout is drawn at 0.15 um a pixel and then scaled down.
-$(BACKEND_DIR)/kgen.png: $(BACKEND_DIR)/kgen.def flow/picture.tcl
-	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(BACKEND_DIR)/kgen_full.png PICTURE_RESOLUTION=0.15 \
+$(eval $(call inputs_of,$(BACKEND_DIR)/kgen.png,$(BACKEND_DIR)/kgen.def flow/picture.tcl))
+$(BACKEND_DIR)/kgen.png:
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_DIR)/kgen.def PICTURE_PNG=$(BACKEND_DIR)/kgen_full.png PICTURE_RESOLUTION=0.15 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BACKEND_DIR)/picture.log 2>&1 || { tail $(BACKEND_DIR)/picture.log; exit 1; }
 	convert $(BACKEND_DIR)/kgen_full.png -resize 25% $@
 	@test -s $@
 
-$(BACKEND_DIR)/kgen_congestion.png: $(BACKEND_DIR)/kgen.def flow/congestion_picture.tcl $(BACKEND_COMMON)
-	$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+$(eval $(call inputs_of,$(BACKEND_DIR)/kgen_congestion.png,$(BACKEND_DIR)/kgen.def flow/congestion_picture.tcl $(BACKEND_COMMON)))
+$(BACKEND_DIR)/kgen_congestion.png:
+	$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BACKEND_DIR)/kgen.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
 	    openroad -no_init -no_splash -exit -threads $(PNR_THREADS) flow/congestion_picture.tcl > $(BACKEND_DIR)/congestion_picture.log 2>&1 \
 	    || { tail $(BACKEND_DIR)/congestion_picture.log; exit 1; }
 	@test -s $@
@@ -87,32 +97,58 @@ VIEWS := $(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/kgen.v \
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef &: flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)
+$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.spef,flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)))
+$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef &: $(VIEWS_DIR)/kgen.spef.inputs
 	@mkdir -p $(VIEWS_DIR)
 	$(BACKEND_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # The timing views take a copy of the functional constraints without the driving cell, which
 # would otherwise be counted into every arc of the model. Each corner is written in a session
 # of its own, because with several corners loaded every view gets the slow clock-to-output.
-$(VIEWS_DIR)/view.sdc: constraints/func.sdc
+$(eval $(call inputs_of,$(VIEWS_DIR)/view.sdc,constraints/func.sdc))
+$(VIEWS_DIR)/view.sdc:
 	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $< > $@
+	grep -v set_driving_cell constraints/func.sdc > $@
 
-$(VIEWS_DIR)/kgen_%.lib: flow/views.tcl $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/view.sdc $(BACKEND_COMMON)
-	$(BACKEND_ENV) VIEW=timing VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/view.sdc $(PNR) flow/views.tcl \
-	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+define timing_view
+$$(eval $$(call inputs_of,$(VIEWS_DIR)/kgen_$(1).lib,flow/views.tcl $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/view.sdc $(BACKEND_COMMON)))
+$(VIEWS_DIR)/kgen_$(1).lib:
+	$(BACKEND_ENV) VIEW=timing VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/view.sdc $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/timing_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-$(VIEWS_DIR)/kgen.v: $(BACKEND_DIR)/kgen.def
+$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.v,$(BACKEND_DIR)/kgen.def $(BACKEND_DIR)/kgen.v))
+$(VIEWS_DIR)/kgen.v:
 	@mkdir -p $(VIEWS_DIR)
 	cp $(BACKEND_DIR)/kgen.v $@
 
-$(VIEWS_DIR)/kgen.gds: $(BACKEND_DIR)/kgen.gds
+$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.gds,$(BACKEND_DIR)/kgen.gds))
+$(VIEWS_DIR)/kgen.gds:
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(BACKEND_DIR)/kgen.gds $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+define mode_constraints
+$$(eval $$(call inputs_of,$(VIEWS_DIR)/$(1).sdc,constraints/$(1).sdc))
+$(VIEWS_DIR)/$(1).sdc:
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp constraints/$(1).sdc $$@
+endef
+$(foreach mode,func shift,$(eval $(call mode_constraints,$(mode))))
 
 clean-backend:
 	rm -rf $(BACKEND_DIR)
+
+# The clock trees by corner on the hand-off parasitics, one corner a session
+CLOCK_REPORTS := $(BACKEND_DIR)/clock_report_slow.txt $(BACKEND_DIR)/clock_report_fast.txt
+clock-report: $(CLOCK_REPORTS)
+
+define clock_report
+$$(eval $$(call inputs_of,$(BACKEND_DIR)/clock_report_$(1).txt,flow/clock_report.tcl $(BACKEND_DIR)/kgen.def $(VIEWS_DIR)/kgen.spef $(BACKEND_COMMON)))
+$(BACKEND_DIR)/clock_report_$(1).txt:
+	$(BACKEND_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(VIEWS_DIR)/kgen.spef CLOCK_REPORT=$$@.new $(PNR) flow/clock_report.tcl \
+	    > $(BACKEND_DIR)/clock_report_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(BACKEND_DIR)/clock_report_$(1).log; exit 1; }
+	mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach corner,slow fast,$(eval $(call clock_report,$(corner))))

@@ -8,13 +8,14 @@ FLOW_MACROS := fakeram7_256x256 fakeram7_2048x39 fakeram7_64x21 fakeram7_64x256
 FLOW_LEFS := $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,$(FLOW_MACROS),$(FLOW_LEF_DIR)/$(macro).lef)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
-FLOW_COMMON := flow/settings.tcl flow/flow.mk
+FLOW_COMMON := flow/settings.tcl
 
-# Each stage runs from the database of the one before, so a change restarts at the stage it touches
+# Each stage runs from the database of the one before, so a change restarts at the stage it
+# touches; $(call flow_stage,NAME,SCRIPT)
 define flow_stage
 	@mkdir -p $(FLOW_DIR)
 	@test -n "$(PNR)" || { echo "PNR is not set: the tools include gives the place-and-route command" >&2; exit 1; }
-	$(FLOW_ENV) $(PNR) $< > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	$(FLOW_ENV) $(PNR) $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
 	@grep -E "^(worst slack|tns|Design area|scan:|cells by)" $(FLOW_DIR)/$(1).log || true
 endef
 
@@ -26,32 +27,40 @@ scan-swap: $(FLOW_DIR)/3_scan.odb
 global-place: $(FLOW_DIR)/4_global_place.odb
 place: $(FLOW_DIR)/5_detail_place.odb place-picture
 
-$(FLOW_DIR)/floorplan_plan.tcl: flow/floorplan.py $(FLOW_NETLIST) flow/flow.mk
+$(eval $(call inputs_of,$(FLOW_DIR)/floorplan_plan.tcl,flow/floorplan.py $(FLOW_NETLIST)))
+$(FLOW_DIR)/floorplan_plan.tcl:
 	@mkdir -p $(FLOW_DIR)
 	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --output $@
 
-$(FLOW_DIR)/1_floorplan.odb: flow/1_floorplan.tcl $(FLOW_DIR)/floorplan_plan.tcl $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON)
-	$(call flow_stage,1_floorplan)
+$(eval $(call inputs_of,$(FLOW_DIR)/1_floorplan.odb,flow/1_floorplan.tcl $(FLOW_DIR)/floorplan_plan.tcl $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON)))
+$(FLOW_DIR)/1_floorplan.odb:
+	$(call flow_stage,1_floorplan,flow/1_floorplan.tcl)
 
-$(FLOW_DIR)/2_pdn.odb: flow/2_pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)
-	$(call flow_stage,2_pdn)
+$(eval $(call inputs_of,$(FLOW_DIR)/2_pdn.odb,flow/2_pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)))
+$(FLOW_DIR)/2_pdn.odb:
+	$(call flow_stage,2_pdn,flow/2_pdn.tcl)
 
-$(FLOW_DIR)/3_scan.odb: flow/3_scan_swap.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON)
-	$(call flow_stage,3_scan)
+$(eval $(call inputs_of,$(FLOW_DIR)/3_scan.odb,flow/3_scan_swap.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON)))
+$(FLOW_DIR)/3_scan.odb:
+	$(call flow_stage,3_scan,flow/3_scan_swap.tcl)
 
-$(FLOW_DIR)/4_global_place.odb: flow/4_global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_SDC) $(FLOW_COMMON)
-	$(call flow_stage,4_global_place)
+$(eval $(call inputs_of,$(FLOW_DIR)/4_global_place.odb,flow/4_global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_SDC) $(FLOW_COMMON)))
+$(FLOW_DIR)/4_global_place.odb:
+	$(call flow_stage,4_global_place,flow/4_global_place.tcl)
 
-$(FLOW_DIR)/5_repair.odb: flow/5_repair.tcl $(FLOW_DIR)/4_global_place.odb $(FLOW_SDC) $(FLOW_COMMON)
-	$(call flow_stage,5_repair)
+$(eval $(call inputs_of,$(FLOW_DIR)/5_repair.odb,flow/5_repair.tcl $(FLOW_DIR)/4_global_place.odb $(FLOW_SDC) $(FLOW_COMMON)))
+$(FLOW_DIR)/5_repair.odb:
+	$(call flow_stage,5_repair,flow/5_repair.tcl)
 
-$(FLOW_DIR)/5_detail_place.odb: flow/5_detail_place.tcl $(FLOW_DIR)/5_repair.odb $(FLOW_SDC) $(FLOW_COMMON)
-	$(call flow_stage,5_detail_place)
+$(eval $(call inputs_of,$(FLOW_DIR)/5_detail_place.odb,flow/5_detail_place.tcl $(FLOW_DIR)/5_repair.odb $(FLOW_SDC) $(FLOW_COMMON)))
+$(FLOW_DIR)/5_detail_place.odb:
+	$(call flow_stage,5_detail_place,flow/5_detail_place.tcl)
 
 # The viewer draws from the DEF, since it cannot read the router's database
 place-picture: $(FLOW_DIR)/kgen_placed.png
 
-$(FLOW_DIR)/kgen_placed.png: $(FLOW_DIR)/5_detail_place.odb flow/picture.tcl
+$(eval $(call inputs_of,$(FLOW_DIR)/kgen_placed.png,$(FLOW_DIR)/5_detail_place.odb flow/picture.tcl))
+$(FLOW_DIR)/kgen_placed.png:
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.5 PICTURE_DENSITY=1 \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }

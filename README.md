@@ -91,7 +91,12 @@ placed netlist with the RTL, the four-state reset run, the scan shift through al
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | clock trees, routing, GDS and pictures |
 | `make verify` | equivalence, four-state run, scan shift |
 | `make views` | hand-off views: LEF abstract with pins and keep-out, Liberty by corner, SPEF, netlist, SDCs |
-| `make signoff` | the full build and the sign-off run |
+| `make clock-report` | the project's own clock-tree figures on the final layout, one corner a session |
+| `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
+| `make signoff` | the full build, the sign-off run, then `verify` (scan shift on the final netlist), `flow-check-final` and `clock-report` |
+
+Every stage of the build runs again only when the content of one of its inputs changes: each
+output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
 PASS counts. Items not yet met stand in `signoff/pending`.
