@@ -21,7 +21,7 @@ puts "finish: [count_markers $build_dir/9_route_drc.rpt] markers from the router
 # Figures on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
 report_stage_timing 9
-report_clock_pin_slew
+puts [worst_clock_pin_slew]
 report_clock_balance finish
 report_clock_min_period
 report_design_area

@@ -37,21 +37,17 @@ $(BACKEND_DIR)/5_detail_place.odb:
 	cp $(FLOW_DIR)/floorplan_plan.tcl $(BACKEND_DIR)/
 	cp $(FLOW_DIR)/5_detail_place.odb $@
 
-$(eval $(call inputs_of,$(BACKEND_DIR)/6_cts.odb,flow/6_cts.tcl $(BACKEND_DIR)/5_detail_place.odb $(FLOW_SDC) $(BACKEND_COMMON)))
-$(BACKEND_DIR)/6_cts.odb:
-	$(call backend_stage,6_cts,flow/6_cts.tcl)
+# $(call backend_rule,NAME,PREVIOUS STAGE)
+define backend_rule
+$$(eval $$(call inputs_of,$(BACKEND_DIR)/$(1).odb,flow/$(1).tcl $(BACKEND_DIR)/$(2).odb $(FLOW_SDC) $(BACKEND_COMMON)))
+$(BACKEND_DIR)/$(1).odb:
+	$$(call backend_stage,$(1),flow/$(1).tcl)
+endef
 
-$(eval $(call inputs_of,$(BACKEND_DIR)/7_global_route.odb,flow/7_global_route.tcl $(BACKEND_DIR)/6_cts.odb $(FLOW_SDC) $(BACKEND_COMMON)))
-$(BACKEND_DIR)/7_global_route.odb:
-	$(call backend_stage,7_global_route,flow/7_global_route.tcl)
-
-$(eval $(call inputs_of,$(BACKEND_DIR)/8_detail_route.odb,flow/8_detail_route.tcl $(BACKEND_DIR)/7_global_route.odb $(FLOW_SDC) $(BACKEND_COMMON)))
-$(BACKEND_DIR)/8_detail_route.odb:
-	$(call backend_stage,8_detail_route,flow/8_detail_route.tcl)
-
-$(eval $(call inputs_of,$(BACKEND_DIR)/8_eco.odb,flow/8_eco.tcl $(BACKEND_DIR)/8_detail_route.odb $(FLOW_SDC) $(BACKEND_COMMON)))
-$(BACKEND_DIR)/8_eco.odb:
-	$(call backend_stage,8_eco,flow/8_eco.tcl)
+$(eval $(call backend_rule,6_cts,5_detail_place))
+$(eval $(call backend_rule,7_global_route,6_cts))
+$(eval $(call backend_rule,8_detail_route,7_global_route))
+$(eval $(call backend_rule,8_eco,8_detail_route))
 
 # The floorplan, keep-out, layer, threshold-voltage and scan targets on the final layout
 flow-check-final: $(BACKEND_DIR)/kgen.def $(FLOW_DIR)/1_floorplan.odb

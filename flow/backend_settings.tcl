@@ -187,7 +187,7 @@ proc report_clock_balance {tag} {
 }
 
 # Worst slew at the clock pins of registers, gates and SRAMs, at the slow corner
-proc report_clock_pin_slew {} {
+proc worst_clock_pin_slew {} {
   set worst 0.0
   set worst_pin ""
   foreach pin [all_registers -clock_pins] {
@@ -197,7 +197,7 @@ proc report_clock_pin_slew {} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts [format "clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
+  return [format "clock pin slew at most %.1f ps (%s)" $worst $worst_pin]
 }
 
 # Clock tree

@@ -130,14 +130,5 @@ foreach {pin lead registers} [sram_leads max] {
          [clock_arrival [get_pins $pin]] $lead $registers]
 }
 
-set worst 0.0
-set worst_pin ""
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst} {
-    set worst $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-say [format "clock-pin slew at most %.1f ps (%s)" $worst $worst_pin]
+say [worst_clock_pin_slew]
 close $out

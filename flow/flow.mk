@@ -32,29 +32,19 @@ $(FLOW_DIR)/floorplan_plan.tcl:
 	@mkdir -p $(FLOW_DIR)
 	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --output $@
 
-$(eval $(call inputs_of,$(FLOW_DIR)/1_floorplan.odb,flow/1_floorplan.tcl $(FLOW_DIR)/floorplan_plan.tcl $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON)))
-$(FLOW_DIR)/1_floorplan.odb:
-	$(call flow_stage,1_floorplan,flow/1_floorplan.tcl)
+# $(call flow_rule,NAME,SCRIPT,OTHER INPUTS)
+define flow_rule
+$$(eval $$(call inputs_of,$(FLOW_DIR)/$(1).odb,$(2) $(3) $(FLOW_COMMON)))
+$(FLOW_DIR)/$(1).odb:
+	$$(call flow_stage,$(1),$(2))
+endef
 
-$(eval $(call inputs_of,$(FLOW_DIR)/2_pdn.odb,flow/2_pdn.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON)))
-$(FLOW_DIR)/2_pdn.odb:
-	$(call flow_stage,2_pdn,flow/2_pdn.tcl)
-
-$(eval $(call inputs_of,$(FLOW_DIR)/3_scan.odb,flow/3_scan_swap.tcl $(FLOW_DIR)/2_pdn.odb $(FLOW_COMMON)))
-$(FLOW_DIR)/3_scan.odb:
-	$(call flow_stage,3_scan,flow/3_scan_swap.tcl)
-
-$(eval $(call inputs_of,$(FLOW_DIR)/4_global_place.odb,flow/4_global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_SDC) $(FLOW_COMMON)))
-$(FLOW_DIR)/4_global_place.odb:
-	$(call flow_stage,4_global_place,flow/4_global_place.tcl)
-
-$(eval $(call inputs_of,$(FLOW_DIR)/5_repair.odb,flow/5_repair.tcl $(FLOW_DIR)/4_global_place.odb $(FLOW_SDC) $(FLOW_COMMON)))
-$(FLOW_DIR)/5_repair.odb:
-	$(call flow_stage,5_repair,flow/5_repair.tcl)
-
-$(eval $(call inputs_of,$(FLOW_DIR)/5_detail_place.odb,flow/5_detail_place.tcl $(FLOW_DIR)/5_repair.odb $(FLOW_SDC) $(FLOW_COMMON)))
-$(FLOW_DIR)/5_detail_place.odb:
-	$(call flow_stage,5_detail_place,flow/5_detail_place.tcl)
+$(eval $(call flow_rule,1_floorplan,flow/1_floorplan.tcl,$(FLOW_DIR)/floorplan_plan.tcl $(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_rule,2_pdn,flow/2_pdn.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call flow_rule,3_scan,flow/3_scan_swap.tcl,$(FLOW_DIR)/2_pdn.odb))
+$(eval $(call flow_rule,4_global_place,flow/4_global_place.tcl,flow/scan_stitch.tcl $(FLOW_DIR)/3_scan.odb $(FLOW_SDC)))
+$(eval $(call flow_rule,5_repair,flow/5_repair.tcl,$(FLOW_DIR)/4_global_place.odb $(FLOW_SDC)))
+$(eval $(call flow_rule,5_detail_place,flow/5_detail_place.tcl,$(FLOW_DIR)/5_repair.odb $(FLOW_SDC)))
 
 # The viewer draws from the DEF, since it cannot read the router's database
 place-picture: $(FLOW_DIR)/kgen_placed.png
