@@ -86,8 +86,11 @@ ci: model-test ci-function ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
 # four-state reset run, scan shift on the final netlist, the layout targets and the clock report
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
 	$(MAKE) flow-check-final clock-report
 

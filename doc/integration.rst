@@ -41,8 +41,7 @@ Outline and pins
 ================
 
 The outline is a rectangle with a width to height ratio of 1.2, sized from the synthesized area and
-fixed at RTL freeze. With the current netlist it is 401.112 x 334.26 um, and the abstract is the
-reference. The block uses M1 to M7 for signals and M8 and M9 for its supply over its whole area, so
+fixed at RTL freeze at 401.112 x 334.26 um. The abstract is the reference. The block uses M1 to M7 for signals and M8 and M9 for its supply over its whole area, so
 the top routes nothing across it.
 
 All pins are on the west and south edges, 0.024 um wide and 0.192 um deep. Within each span they are

@@ -411,6 +411,22 @@ The outline is fixed at RTL freeze from the synthesized area, and every coordina
 it. Placement brings the utilization to 55%, and the placed design meets setup at the slow corner
 with +111.6 ps of slack on ideal clocks and estimated wires.
 
+RTL freeze
+----------
+
+The RTL is frozen at the three-lane netlist of commit 9abbede, the last change under ``rtl/``. Its
+synthesis at the slow corner (run syn2-lanes3) gives 91,571 cells and 14,071 um2 of cells, which
+with the SRAM outlines' 55,279 um2 sets the outline above. The whole sign-off run on the routed
+layout called for no RTL change: setup and hold, structure, crossings and the gate-level runs from
+random and all-ones starts passed on that netlist in run signoff-1.
+
+After the freeze, a change under ``rtl/`` needs a reason from a report, a review item or a failing
+test, named in its commit message and listed here. The zeroization change (review items Z1 and Z2)
+is the one change planned. It is made as an ECO on the routed database, with its RTL as a patch
+that the build applies to a copy, so the frozen RTL and scripts still rebuild the frozen layout.
+
+No change has been made under ``rtl/`` since the freeze.
+
 Floorplan
 =========
 

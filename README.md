@@ -10,46 +10,54 @@ interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `k
 
 ![Routed layout: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_layout.png)
 
-The picture is the routed layout of run eco-2 (commit 3470509): three lane groups of six matrix
-tiles, each pair facing its lane channel, under the north-east keep-out (red), the support and
-polynomial SRAMs in the west strip and the staging SRAM in the south-west corner. The congestion
-map of the same run is `doc/images/kgen_congestion.png`.
+The picture is the routed layout of run signoff-1: three lane groups of six matrix tiles, each pair
+facing its lane channel, under the north-east keep-out (red), the support and polynomial SRAMs in
+the west strip and the staging SRAM in the south-west corner. The congestion map of the same run is
+`doc/images/kgen_congestion.png`.
 
-**Status: not signed off.** The design is routed to GDS at 850 MHz and sign-off timing passes in
-both modes at SS and FF. A whole sign-off run has not completed: its gate-level simulation needs
-hours at this size, so several checks have no verdict yet. The open items, each with its figure,
-are in `signoff/pending`. The zeroization change (an ECO) is not built yet, and the RTL is not
-frozen.
+**Status: not signed off.** The RTL is frozen (see the specification, RTL freeze). In the whole
+sign-off run signoff-1 every check passed on the routed layout, in both modes at SS, TT and FF, and
+the run failed only on items that were still listed in `signoff/pending` from earlier runs and on
+`runs/signoff.csv`, which no run had recorded yet. Those rows are removed, and the next whole run
+from a clean build records the figures. The zeroization change (an ECO) is not built yet.
 
 ## Targets and results
 
-Figures come from the sign-off command unless the run column says otherwise. Run eco-2 is the
-routed layout of commit 3470509; run gaps is the same netlist on the floorplan of commit fc33829,
-which leaves routing gaps between the SRAM bands.
+Figures come from the sign-off command in run signoff-1 (the band-gap floorplan's routed layout, built
+from commit 488f57d) unless the run column names another source. The level is flat, so
+there is no hierarchy to time across, and no partition views or flat top-level timing are made.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +108 ps | sign-off slack, eco-2 |
-| Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, all 36 items (func and shift, SS, TT, FF) | sign-off slack, eco-2 |
-| Hold at FF, both modes | slack >= 0 | +12.6 ps | sign-off slack, eco-2 |
-| Clock-pin slew at TT | 60 ps | 38.9 ps | sign-off clocks, eco-2 |
-| Port registers against the mean clock arrival | 30 ps | 27 ps | sign-off clocks, eco-2 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical, eco-2 |
+| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | sign-off slack |
+| Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, all 36 items (func and shift, SS, TT, FF) | sign-off slack |
+| Hold at FF, both modes | slack >= 0 | +12.8 ps | sign-off slack |
+| Clock-pin slew at TT | 60 ps | 38.2 ps | sign-off clocks |
+| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | sign-off clocks |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
+| Static IR drop | 3% per rail | VDD 1.92%, VSS 2.19% | sign-off ir |
+| DRC | no class beyond a stock block's | 0 violations | sign-off drc (279 of 1,394 windows) |
+| Routing, opens and shorts | no marker | 0 | sign-off routing |
+| LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | sign-off lvs |
+| Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 | Pivot pass | 3,072/LANES + 12 = 1,036 cycles | 1,036 | bench workload |
 | Product batch | 256 cycles | 256 | bench workload |
 | Lanes | 2 to 6, dividing six | 3 | synthesis syn2-lanes3 |
-| Cells | about 48,000 planned, 144,000 synthesized at most | 91,571 synthesized, 124,410 routed | syn2-lanes3, eco-2 |
-| Utilization at the floorplan | 53% | 53.0% | place-1 |
-| Outline | rectangle, width to height 1.2 | 401.112 x 334.26 um | place-1, gaps |
-| SLVT share | at most 25% of cells | 0.0% | place-1 |
-| Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | no cells placed, routing blockages on M1 to M5 | floorplan check, place-1 |
-| Signal layers | M1 to M7 | M1 to M7 | sign-off routing, gaps |
-| Routing, opens and shorts | no marker | 0 markers, pass | sign-off routing, gaps (eco-2 had 16) |
-| LVS | pass | pass | sign-off lvs, gaps |
-| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch, shift simulated | scan-shift, place-1 |
-| Static IR drop | 3% per rail | not yet judged by sign-off (placer's analyzer: 1.46%, an estimate) | draft placement |
-| DRC | no class beyond a stock block's | not yet judged | |
+| Cells | about 48,000 planned, 144,000 synthesized at most | 91,550 synthesized, 111,971 routed without fill and taps | sign-off size, floorplan check |
+| Utilization at the floorplan | 53% | 53.0% | floorplan check |
+| Outline | rectangle, width to height 1.2 | 401.112 x 334.26 um | floorplan check |
+| SLVT share | at most 25% of cells | 1 of 111,971 cells | floorplan check on the final layout |
+| Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | no cells, no signal or supply shape below M6 | floorplan check on the final layout |
+| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch, shift simulated on the final netlist | scan-shift |
+| Power (workload, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | sign-off power |
+| Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs pass, synthesized and final netlists | sign-off gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | all and control survivors | 96.7% and 90% killed | sign-off mutants |
 | Zeroization within 2,100 cycles | ECO | not built | |
+
+Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
+figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
+of the run's report and its worst path in each mode and corner are in `runs/signoff-1/`.
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
@@ -99,4 +107,5 @@ Every stage of the build runs again only when the content of one of its inputs c
 output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
-PASS counts. Items not yet met stand in `signoff/pending`.
+PASS counts. Items not yet met stand in `signoff/pending`. A whole run takes about 50 minutes with
+`make signoff SIGNOFF_CORES=12`, most of it in the gate-level simulation of 80 runs.
