@@ -78,8 +78,9 @@ ci-layout:
 	$(MAKE) flow-check FLOW_CHECK_STAGE=4_global_place
 	$(MAKE) flow-check-case
 	$(MAKE) equiv EQUIV_STAGE=4_global_place
-	$(MAKE) fourstate
+	$(MAKE) fourstate fourstate-case
 	$(MAKE) scan-shift SCAN_STAGE=4_global_place
+	$(MAKE) scan-shift-case
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/4_global_place.def --out $(CI_DIR)/early
 
 ci: model-test ci-function ci-layout

@@ -4,9 +4,9 @@ VERIFY_DIR := $(BUILD)/verify
 SIM_OPTIONS := -f tools/fourstate/options.f
 export FLOW_HOME
 
-.PHONY: equiv fourstate scan-shift verify
+.PHONY: equiv fourstate fourstate-case scan-shift scan-shift-case verify
 
-verify: equiv fourstate scan-shift
+verify: equiv fourstate fourstate-case scan-shift scan-shift-case
 
 define need_rtl
 	@test -n "$(RTL_FILES)" || { echo "$(1): no RTL files, design.json is missing or lists none" >&2; exit 1; }
@@ -46,6 +46,24 @@ fourstate: $(SYN_DIR)/kgen.v
 	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
 
+# The four-state run must fail on a copy of the RTL whose interrupt status register has lost its
+# reset, so that irq is unknown once the interrupts are enabled
+FOURSTATE_CASE_DIR := $(VERIFY_DIR)/fourstate_case
+
+fourstate-case:
+	$(call need_rtl,fourstate-case)
+	@rm -rf $(FOURSTATE_CASE_DIR)
+	@mkdir -p $(FOURSTATE_CASE_DIR)/rtl
+	cp $(RTL_FILES) $(FOURSTATE_CASE_DIR)/rtl/
+	sed -i "/irq_status <= 3'd0;/d" $(FOURSTATE_CASE_DIR)/rtl/kgen_regs.sv
+	@! cmp -s rtl/kgen_regs.sv $(FOURSTATE_CASE_DIR)/rtl/kgen_regs.sv || { echo "fourstate-case: the reset line was not found" >&2; exit 1; }
+	@if $(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(addprefix $(FOURSTATE_CASE_DIR)/rtl/,$(notdir $(RTL_FILES))) \
+	    > $(FOURSTATE_CASE_DIR)/rtl.log 2>&1; then tail -5 $(FOURSTATE_CASE_DIR)/rtl.log; \
+	    echo "fourstate-case: the four-state run passed an unknown irq" >&2; exit 1; fi
+	@grep -q "^fourstate: FAIL" $(FOURSTATE_CASE_DIR)/rtl.log && grep -q "control output unknown.* irq x" $(FOURSTATE_CASE_DIR)/rtl.log || \
+	    { tail -20 $(FOURSTATE_CASE_DIR)/rtl.log; echo "fourstate-case: the run failed for another reason" >&2; exit 1; }
+	@echo "fourstate-case: the four-state run rejects an unknown irq"
+
 # Scan shift through every chain of the stitched netlist: by default the placed one, and in
 # `make signoff` the final routed netlist (SCAN_NETLIST)
 SCAN_STAGE ?= 5_detail_place
@@ -58,3 +76,14 @@ scan-shift: $(SCAN_NETLIST)
 	    $(VERIFY_DIR)/scan/netlist.v > $(VERIFY_DIR)/scan/simulation.log 2>&1 || \
 	    { tail -25 $(VERIFY_DIR)/scan/simulation.log; exit 1; }
 	python3 scripts/scan_shift.py --trace $(VERIFY_DIR)/scan/trace.txt --chains $(FLOW_DIR)/scan_chains.txt
+
+# The scan-shift check must fail on a trace with a chain stuck at 0 and a chain three flops long
+scan-shift-case:
+	@mkdir -p $(VERIFY_DIR)/scan
+	@if python3 scripts/scan_shift.py --trace tests/cases/scan_bad_trace.txt --chains tests/cases/scan_bad_chains.txt \
+	    --min-bits 16 > $(VERIFY_DIR)/scan/case.log 2>&1; then cat $(VERIFY_DIR)/scan/case.log; \
+	    echo "scan-shift-case: the check passed a broken chain" >&2; exit 1; fi
+	@grep -q "FAIL: chain 5: bit 1 of the pattern came out as 0" $(VERIFY_DIR)/scan/case.log && \
+	    grep -q "FAIL: chains are unbalanced: lengths 4 to 7" $(VERIFY_DIR)/scan/case.log || \
+	    { cat $(VERIFY_DIR)/scan/case.log; echo "scan-shift-case: the check failed for another reason" >&2; exit 1; }
+	@echo "scan-shift-case: the check rejects a stuck chain and an unbalanced one"
