@@ -87,17 +87,18 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/kgen.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with the floorplan check (and the check's bad case), equivalence of the
-placed netlist with the RTL, the four-state reset run, the scan shift through all 16 chains, and
-`signoff run --early` on the placed design. Other targets:
+It runs the model's tests, `signoff run signoff/kgen.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with the floorplan check, equivalence of the placed netlist with
+the RTL, the four-state reset run, the scan shift through all 16 chains, the bad cases that the
+floorplan, four-state and scan-shift checks must reject, and `signoff run --early` on the placed
+design. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, redone only when its inputs' content changes |
 | `make place` | floorplan, grid, scan, placement, picture |
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | clock trees, routing, GDS and pictures |
-| `make verify` | equivalence, four-state run, scan shift |
+| `make verify` | equivalence, four-state run, scan shift, and the bad cases of the last two |
 | `make views` | hand-off views: LEF abstract with pins and keep-out, Liberty by corner, SPEF, netlist, SDCs |
 | `make clock-report` | the project's own clock-tree figures on the final layout, one corner a session |
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
