@@ -17,3 +17,4 @@ place-fp,664e7fb-dirty,detail_place,100.3,0,,0.0982,,117098,17276,"netlist of 9a
 droute-fp,664e7fb-dirty,detail_route,125.4,0,7.0,0,0,123521,17980,"extracted; SRAM joint gaps; no marker left from the router's checker"
 eco-fp,664e7fb-dirty,routed_eco,125.4,0,13.0,0,0,124095,18026,"extracted; SRAM joint gaps; ctrl_clk 13.4 ps after core_clk (SS), 8.4 ps (FF); 575 hold buffers; sign-off routing 5 of 5 and LVS 7 of 7 passed"
 signoff-1,488f57d,signoff,131.4,0,12.8,0,0,111971,17673,"whole sign-off run on the band-gap layout; every check passed, the verdict failed only on stale pending rows and the unwritten runs/signoff.csv; IR 2.19%, clock-pin slew 38.2 ps; cells and area without fill, taps and SRAMs"
+signoff-2,e3467ee,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; layout identical to signoff-1"

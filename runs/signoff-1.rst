@@ -48,6 +48,5 @@ Notes from the report
 * mutants: 96.7% of all and 90% of the control mutants are killed; the three survivors are those of
   runs/mutants.rst.
 
-The excerpts in ``runs/signoff-1/`` were written by ``scripts/signoff_excerpts.py`` from the run's
-folder: ``report_excerpt.json`` (each check's items that did not pass, figures and notes) and
-``worst_paths.txt`` (the worst setup and hold path in each mode and corner).
+The next run, signoff-2, rebuilt the same layout from a clean checkout and gave the same figures,
+so the report excerpts are kept for that run only (``runs/signoff-2/``).

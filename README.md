@@ -10,22 +10,22 @@ interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `k
 
 ![Routed layout: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_layout.png)
 
-The picture is the routed layout of run signoff-1: three lane groups of six matrix tiles, each pair
-facing its lane channel, under the north-east keep-out (red), the support and polynomial SRAMs in
-the west strip and the staging SRAM in the south-west corner. The congestion map of the same run is
-`doc/images/kgen_congestion.png`.
+The picture is the routed layout of run signoff-2: three lane groups of six matrix tiles, each
+pair facing its lane channel, under the north-east keep-out (red), the support and polynomial SRAMs
+in the west strip and the staging SRAM in the south-west corner. The congestion map of the same run
+is `doc/images/kgen_congestion.png`.
 
-**Status: not signed off.** The RTL is frozen (see the specification, RTL freeze). In the whole
-sign-off run signoff-1 every check passed on the routed layout, in both modes at SS, TT and FF, and
-the run failed only on items that were still listed in `signoff/pending` from earlier runs and on
-`runs/signoff.csv`, which no run had recorded yet. Those rows are removed, and the next whole run
-from a clean build records the figures. The zeroization change (an ECO) is not built yet.
+**Status: the frozen design is signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS
+in run signoff-2, with every check of the sign-off command passing in both modes at SS, TT and FF,
+and the project's own checks passing on the final layout. The RTL is frozen (see the specification,
+RTL freeze). The zeroization change, an ECO on this layout, is not built yet, so the job as a whole
+is not done.
 
 ## Targets and results
 
-Figures come from the sign-off command in run signoff-1 (the band-gap floorplan's routed layout, built
-from commit 488f57d) unless the run column names another source. The level is flat, so
-there is no hierarchy to time across, and no partition views or flat top-level timing are made.
+Figures come from the sign-off command in run signoff-2 (a clean build of commit e3467ee) unless the
+run column names another source. The level is flat, so there is no hierarchy to time across, and no
+partition views or flat top-level timing are made.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,7 +57,8 @@ there is no hierarchy to time across, and no partition views or flat top-level t
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
-of the run's report and its worst path in each mode and corner are in `runs/signoff-1/`.
+of the run's report and its worst path in each mode and corner are in `runs/signoff-2/`, and its
+recorded figures in `runs/signoff.csv`.
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
