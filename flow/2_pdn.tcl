@@ -31,6 +31,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_grid_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The polynomial SRAM is 5.5 um wide, so the core's M5 straps cross it once a net, and its 2.4 mW
+# reached them along its own M4 stripes (15.3 mV, against at most 6.9 mV elsewhere). Its grid has
+# M5 straps of its own every 1.08 um. It has no halo, because a halo would cut the core straps short
+# of the rails just above and below the macro.
+define_pdn_grid -name narrow_sram -voltage_domains CORE -macro -cells $narrow_sram_master -halo 0
+add_pdn_stripe -grid narrow_sram -layer M5 -width [dict get $narrow_sram_strap width] \
+  -spacing [dict get $narrow_sram_strap spacing] -pitch [dict get $narrow_sram_strap pitch] \
+  -offset [dict get $narrow_sram_strap offset]
+add_pdn_connect -grid narrow_sram -layers {M4 M5}
+add_pdn_connect -grid narrow_sram -layers {M5 M6}
+
 pdngen
 
 # No supply shape below M6 may enter the keep-out

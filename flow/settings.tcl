@@ -86,6 +86,8 @@ set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 1.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 43.2 offset 4.0}
 set macro_grid_halo 1.08
+set narrow_sram_master fakeram7_64x21
+set narrow_sram_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 
 # Via arrays at the default pitch break the via spacing rules on V6 and V8
 set m6_m7_cut_pitch {0.078 0.078}
