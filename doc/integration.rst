@@ -138,4 +138,6 @@ supply to those pins, and the chip's limit of 3% per rail covers the sum. The bl
 derived for about 1.0% in the specification, and the sign-off run measures the block alone against
 the full 3% with the block's pins as the feed. That leaves the top whatever the measured block drop
 does not use, so the top must budget its own drop to the M9 pins against the block's measured
-figure (README, targets table) rather than against 3%. No check in this project holds the sum.
+figure (README, targets table) rather than against 3%. That figure is 1.77% at the polynomial SRAM in
+the west strip and at most 1.0% elsewhere, so the top has 1.2% left at the west strip. No check in
+this project holds the sum.

@@ -500,12 +500,22 @@ the platform's resistance per cut (17.2 ohm on V2 and V3, 11.8 ohm on V4 and V5,
 V7, 6.3 ohm on V8). The few cuts from M2 to M6 take 0.7 mV of the 0.9 mV.
 
 The estimate is 7.0 mV, or 1.0% of 0.7 V. The block's drop adds to the top's drop from the chip
-supply to the block's M9 pins, and the chip's 3% per rail covers the sum. We keep the block within
-half of it, 1.5% or 10.5 mV, and leave the other half to the top (see the integration notes). The
-estimate then has a margin of half again for the uncertain upper-layer resistance and a workload
+supply to the block's M9 pins, and the chip's 3% per rail covers the sum. We aimed to keep the block
+within half of it, 1.5% or 10.5 mV, and leave the other half to the top (see the integration notes).
+The estimate then has a margin of half again for the uncertain upper-layer resistance and a workload
 hotter than expected. The straps take about 4% of M5, 11% of M6 and 10% of M7, where the signals
 run, and 15% of M8 and 7% of M9. VDD and VSS have the same straps, so each rail sees this drop on its
 own.
+
+The sign-off check on the routed layout agrees with the estimate almost everywhere. In run signoff-2
+no cell and no matrix SRAM dropped more than 6.9 mV (1.0%). The exception was the polynomial SRAM,
+with 15.3 mV (2.19%) on VSS. The check gives each SRAM its Liberty power at the workload's activity
+plus the specification's figure, which comes to 2.9 mW for this 5.5 x 11.2 um macro, and only one
+core M5 strap of each net crosses it. It now has a grid of its own with M5 straps every 1.08 um, and
+in run signoff-3 it dropped 12.4 mV on VDD (1.77%) and 12.0 mV on VSS (1.71%). That is inside the
+specification's 3%, but still over the 1.5% we aimed for, so the top has 1.2% left for its own drop
+to the block's pins there. The drop there is taken at one node of the macro, which the grid cannot reach
+more closely than the macro's own M4 stripes allow.
 
 Clock tree and scan
 ===================

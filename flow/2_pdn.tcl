@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_grid_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# The polynomial SRAM is 5.5 um wide, so the core's M5 straps cross it once a net, and its 2.4 mW
+# The polynomial SRAM is 5.5 um wide, so the core's M5 straps cross it once a net, and its 2.9 mW
 # reached them along its own M4 stripes (15.3 mV, against at most 6.9 mV elsewhere). Its grid has
 # M5 straps of its own every 1.08 um. It has no halo, because a halo would cut the core straps short
 # of the rails just above and below the macro.

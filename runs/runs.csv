@@ -18,3 +18,5 @@ droute-fp,664e7fb-dirty,detail_route,125.4,0,7.0,0,0,123521,17980,"extracted; SR
 eco-fp,664e7fb-dirty,routed_eco,125.4,0,13.0,0,0,124095,18026,"extracted; SRAM joint gaps; ctrl_clk 13.4 ps after core_clk (SS), 8.4 ps (FF); 575 hold buffers; sign-off routing 5 of 5 and LVS 7 of 7 passed"
 signoff-1,488f57d,signoff,131.4,0,12.8,0,0,111971,17673,"whole sign-off run on the band-gap layout; every check passed, the verdict failed only on stale pending rows and the unwritten runs/signoff.csv; IR 2.19%, clock-pin slew 38.2 ps; cells and area without fill, taps and SRAMs"
 signoff-2,e3467ee,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; layout identical to signoff-1"
+pdn-narrow,4c644fa,detail_route,125.5,0,13.0,0,0,,,"trial build in its own folder: polynomial SRAM with its own M5 straps every 1.08 um; sign-off ir VDD 1.77% and VSS 1.71% (from 1.92% and 2.19%), routing passed; flow figures after extraction"
+signoff-3,4c644fa,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; polynomial SRAM grid; IR VDD 1.77% and VSS 1.71%"

@@ -29,10 +29,9 @@ flow-check-final (own)     51 of 51 items, SLVT 1 of 111,971 cells
 clock-report (own)         skew 55.3 ps (SS) and 36.9 ps (FF); SRAM leads 48.8 to 75.8 ps (SS)
 =========================  =====================================================
 
-``runs/signoff.csv`` holds the 18 recorded figures, which later runs are compared with. The report
-excerpts in ``runs/signoff-2/`` were written by ``scripts/signoff_excerpts.py`` from the run's
-folder: ``report_excerpt.json`` (each check's items that did not pass, figures and notes) and
-``worst_paths.txt`` (the worst setup and hold path in each mode and corner).
+``runs/signoff.csv`` holds the 18 recorded figures, which later runs are compared with. The static
+drop of 2.19% at the polynomial SRAM led to run pdn-narrow, and the whole run on that grid is
+signoff-3, whose report excerpts are kept instead of these.
 
 Not covered by this run: the zeroization ECO, which is not built yet, and the bad cases of the
 four-state and scan-shift checks, which came in later commits and run in CI.

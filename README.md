@@ -10,20 +10,20 @@ interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `k
 
 ![Routed layout: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_layout.png)
 
-The picture is the routed layout of run signoff-2: three lane groups of six matrix tiles, each
+The picture is the routed layout of run signoff-3: three lane groups of six matrix tiles, each
 pair facing its lane channel, under the north-east keep-out (red), the support and polynomial SRAMs
 in the west strip and the staging SRAM in the south-west corner. The congestion map of the same run
 is `doc/images/kgen_congestion.png`.
 
 **Status: the frozen design is signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS
-in run signoff-2, with every check of the sign-off command passing in both modes at SS, TT and FF,
+in run signoff-3, with every check of the sign-off command passing in both modes at SS, TT and FF,
 and the project's own checks passing on the final layout. The RTL is frozen (see the specification,
 RTL freeze). The zeroization change, an ECO on this layout, is not built yet, so the job as a whole
 is not done.
 
 ## Targets and results
 
-Figures come from the sign-off command in run signoff-2 (a clean build of commit e3467ee) unless the
+Figures come from the sign-off command in run signoff-3 (a clean build of commit 4c644fa) unless the
 run column names another source. The level is flat, so there is no hierarchy to time across, and no
 partition views or flat top-level timing are made.
 
@@ -35,7 +35,7 @@ partition views or flat top-level timing are made.
 | Clock-pin slew at TT | 60 ps | 38.2 ps | sign-off clocks |
 | Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
-| Static IR drop | 3% per rail | VDD 1.92%, VSS 2.19% | sign-off ir |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM (1.0% elsewhere) | sign-off ir |
 | DRC | no class beyond a stock block's | 0 violations | sign-off drc (279 of 1,394 windows) |
 | Routing, opens and shorts | no marker | 0 | sign-off routing |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | sign-off lvs |
@@ -57,8 +57,10 @@ partition views or flat top-level timing are made.
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
-of the run's report and its worst path in each mode and corner are in `runs/signoff-2/`, and its
-recorded figures in `runs/signoff.csv`.
+of the run's report and its worst path in each mode and corner are in `runs/signoff-3/`, and its
+recorded figures in `runs/signoff.csv`. The block's static drop is inside the specification's 3%
+but over the 1.5% that the specification set aside for it at the polynomial SRAM, which leaves the
+top 1.2% there (specification, Power grid).
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
