@@ -430,8 +430,10 @@ No change has been made under ``rtl/`` since the freeze.
 Floorplan
 =========
 
-.. image:: images/kgen_placed.png
+.. figure:: images/kgen_placed.png
    :width: 60%
+
+   Detailed placement of run signoff-1, before the polynomial SRAM got its own M5 straps.
 
 The matrix takes the east part of the core, from x = 70 um to the east core edge, as three lane
 groups. Each group is [tile k mirrored (MY, pins east) | lane channel | tile k + 3 (R0, pins west)],
