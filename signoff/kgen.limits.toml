@@ -74,3 +74,8 @@ max = 0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 256
+
+# outline, fixed at RTL freeze: 53% utilization of the frozen netlist and the SRAMs, width to height 1.2
+[[goal]]
+figure = "die_area_um2"
+max = 134076
