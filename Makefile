@@ -99,3 +99,4 @@ clean-syn:
 	rm -rf $(SYN_DIR)
 
 include verify.mk
+include eco/eco.mk
