@@ -79,6 +79,7 @@ ci-layout:
 	$(MAKE) flow-check-case
 	$(MAKE) equiv EQUIV_STAGE=4_global_place
 	$(MAKE) fourstate fourstate-case
+	$(MAKE) fourstate-netlist fourstate-netlist-case FOURSTATE_NETLIST=$(FLOW_DIR)/4_global_place.v
 	$(MAKE) scan-shift SCAN_STAGE=4_global_place
 	$(MAKE) scan-shift-case
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/4_global_place.def --out $(CI_DIR)/early
@@ -86,13 +87,15 @@ ci-layout:
 ci: model-test ci-function ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
-# four-state reset run, scan shift on the final netlist, the layout targets and the clock report
+# four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
+# layout targets and the clock report
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
+	$(MAKE) fourstate-netlist fourstate-netlist-case FOURSTATE_NETLIST=$(BACKEND_DIR)/kgen.v
 	$(MAKE) flow-check-final clock-report
 
 clean-syn:

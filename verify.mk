@@ -4,7 +4,7 @@ VERIFY_DIR := $(BUILD)/verify
 SIM_OPTIONS := -f tools/fourstate/options.f
 export FLOW_HOME
 
-.PHONY: equiv fourstate fourstate-case scan-shift scan-shift-case verify
+.PHONY: equiv fourstate fourstate-case fourstate-netlist fourstate-netlist-case scan-shift scan-shift-case verify
 
 verify: equiv fourstate fourstate-case scan-shift scan-shift-case
 
@@ -32,9 +32,7 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	    --stages $(dir $(FLOW_NETLIST))stages --remove-port scan_out --threads $(EQUIV_THREADS) \
 	    --budget $(EQUIV_BUDGET) $(RTL_FILES)
 
-# Four-state reset run, on the RTL and on the synthesized netlist. The stitched netlist is left out
-# because there scan_out shows the last flop of each chain, and most of those are datapath flops
-# with no reset.
+# Four-state reset run, on the RTL and on the synthesized netlist
 fourstate: $(SYN_DIR)/kgen.v
 	$(call need_rtl,fourstate)
 	@mkdir -p $(VERIFY_DIR)/fourstate
@@ -45,6 +43,30 @@ fourstate: $(SYN_DIR)/kgen.v
 	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(VERIFY_DIR)/fourstate/netlist.v \
 	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
+
+# Four-state reset run on a stitched netlist: the routed one in `make signoff`, the placed one in
+# CI. scan_out is left out of the compared outputs, since each chain ends in a datapath flop without
+# reset; every other output must be known after reset.
+FOURSTATE_NETLIST ?= $(BACKEND_DIR)/kgen.v
+FOURSTATE_NETLIST_DIR := $(VERIFY_DIR)/fourstate_netlist
+
+fourstate-netlist: $(FOURSTATE_NETLIST)
+	$(call rvt_copy,$(FOURSTATE_NETLIST),$(FOURSTATE_NETLIST_DIR)/netlist.v)
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_NETLIST_DIR)/netlist.v \
+	    > $(FOURSTATE_NETLIST_DIR)/netlist.log 2>&1 || { tail -25 $(FOURSTATE_NETLIST_DIR)/netlist.log; exit 1; }
+	@grep "^fourstate: PASS" $(FOURSTATE_NETLIST_DIR)/netlist.log
+
+# The run must fail on a copy of that netlist whose irq driver has open inputs
+fourstate-netlist-case: $(FOURSTATE_NETLIST)
+	$(call rvt_copy,$(FOURSTATE_NETLIST),$(FOURSTATE_NETLIST_DIR)/case_source.v)
+	python3 tests/cases/gen_fourstate_netlist_case.py --netlist $(FOURSTATE_NETLIST_DIR)/case_source.v \
+	    --port irq --output $(FOURSTATE_NETLIST_DIR)/case.v
+	@if $(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_NETLIST_DIR)/case.v \
+	    > $(FOURSTATE_NETLIST_DIR)/case.log 2>&1; then tail -5 $(FOURSTATE_NETLIST_DIR)/case.log; \
+	    echo "fourstate-netlist-case: the four-state run passed an unknown irq" >&2; exit 1; fi
+	@grep -q "^fourstate: FAIL" $(FOURSTATE_NETLIST_DIR)/case.log && grep -q "control output unknown.* irq x" $(FOURSTATE_NETLIST_DIR)/case.log || \
+	    { tail -20 $(FOURSTATE_NETLIST_DIR)/case.log; echo "fourstate-netlist-case: the run failed for another reason" >&2; exit 1; }
+	@echo "fourstate-netlist-case: the four-state run rejects an unknown irq on the netlist"
 
 # The four-state run must fail on a copy of the RTL whose interrupt status register has lost its
 # reset, so that irq is unknown once the interrupts are enabled
@@ -68,6 +90,7 @@ fourstate-case:
 # `make signoff` the final routed netlist (SCAN_NETLIST)
 SCAN_STAGE ?= 5_detail_place
 SCAN_NETLIST ?= $(FLOW_DIR)/$(SCAN_STAGE).v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 scan-shift: $(SCAN_NETLIST)
 	$(call rvt_copy,$(SCAN_NETLIST),$(VERIFY_DIR)/scan/netlist.v)
@@ -75,7 +98,7 @@ scan-shift: $(SCAN_NETLIST)
 	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_scan.f +trace=$(VERIFY_DIR)/scan/trace.txt \
 	    $(VERIFY_DIR)/scan/netlist.v > $(VERIFY_DIR)/scan/simulation.log 2>&1 || \
 	    { tail -25 $(VERIFY_DIR)/scan/simulation.log; exit 1; }
-	python3 scripts/scan_shift.py --trace $(VERIFY_DIR)/scan/trace.txt --chains $(FLOW_DIR)/scan_chains.txt
+	python3 scripts/scan_shift.py --trace $(VERIFY_DIR)/scan/trace.txt --chains $(SCAN_CHAINS)
 
 # The scan-shift check must fail on a trace with a chain stuck at 0 and a chain three flops long
 scan-shift-case:

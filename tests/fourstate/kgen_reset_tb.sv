@@ -80,10 +80,21 @@ module kgen_reset_tb;
     end
   endtask
 
+  // On a stitched netlist scan_out shows the last flop of each chain, and the chains end in
+  // datapath flops that have no reset, so +no_scan_out leaves it out of the compared outputs.
+  bit check_scan_out = 1;
+
+  initial begin
+    if ($test$plusargs("no_scan_out")) begin
+      check_scan_out = 0;
+      $display("fourstate: scan_out is not compared (stitched netlist)");
+    end
+  end
+
   // core outputs, sampled mid-cycle
   always @(negedge core_clk) begin
     if (core_edges >= CORE_ACTED) begin
-      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out})) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}) || (check_scan_out && $isunknown(scan_out))) begin
         complain($sformatf("core output unknown: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b scan_out %b",
                            s_axis_tready, m_axis_tvalid, m_axis_tlast, scan_out));
       end
