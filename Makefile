@@ -88,7 +88,7 @@ ci: model-test ci-function ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
 # four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
-# layout targets and the clock report
+# layout targets, the clock report and the count of unneeded hold buffers
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -96,7 +96,7 @@ signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
 	$(MAKE) fourstate-netlist fourstate-netlist-case FOURSTATE_NETLIST=$(BACKEND_DIR)/kgen.v
-	$(MAKE) flow-check-final clock-report
+	$(MAKE) flow-check-final clock-report hold-buffers
 
 clean-syn:
 	rm -rf $(SYN_DIR)

@@ -20,7 +20,7 @@ define backend_stage
 	@grep -E "^(cts:|route:|finish:|worst slack|tns|Design area)" $(BACKEND_DIR)/$(1).log || true
 endef
 
-.PHONY: cts global-route detail-route eco finish gds pictures views flow-check-final clock-report clean-backend
+.PHONY: cts global-route detail-route eco finish gds pictures views flow-check-final clock-report hold-buffers clean-backend
 
 cts: $(BACKEND_DIR)/6_cts.odb
 global-route: $(BACKEND_DIR)/7_global_route.odb
@@ -148,3 +148,17 @@ $(BACKEND_DIR)/clock_report_$(1).txt:
 	@cat $$@
 endef
 $(foreach corner,slow fast,$(eval $(call clock_report,$(corner))))
+
+# Hold buffers that the timer no longer needs, by corner, on the hand-off parasitics
+HOLD_REPORTS := $(BACKEND_DIR)/hold_buffers_slow.txt $(BACKEND_DIR)/hold_buffers_fast.txt
+hold-buffers: $(HOLD_REPORTS)
+
+define hold_report
+$$(eval $$(call inputs_of,$(BACKEND_DIR)/hold_buffers_$(1).txt,flow/hold_buffers.tcl $(BACKEND_DIR)/kgen.def $(VIEWS_DIR)/kgen.spef $(BACKEND_COMMON)))
+$(BACKEND_DIR)/hold_buffers_$(1).txt:
+	$(BACKEND_ENV) HOLD_CORNER=$(1) HOLD_SPEF=$(VIEWS_DIR)/kgen.spef HOLD_REPORT=$$@.new $(PNR) flow/hold_buffers.tcl \
+	    > $(BACKEND_DIR)/hold_buffers_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(BACKEND_DIR)/hold_buffers_$(1).log; exit 1; }
+	mv $$@.new $$@
+	@head -1 $$@
+endef
+$(foreach corner,slow fast,$(eval $(call hold_report,$(corner))))
