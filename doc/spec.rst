@@ -407,8 +407,12 @@ rounds it to two rows (0.54 um), so that the width keeps the ratio of 1.2 exactl
    die          = 401.112 x 334.26 um
    utilization  = 69,350 / (396.792 x 329.94) = 53.0%
 
-The outline is fixed at RTL freeze from the synthesized area, and every coordinate below scales with
-it. Placement brings the utilization to 55%, and the placed design meets setup at the slow corner
+The outline was derived this way once, at RTL freeze, from the freeze netlist's area, and every
+coordinate below scales with it. Since then the floorplan script takes the die (401.112 x 334.26 um)
+and the core margin as fixed settings rather than solving for them, so a resynthesis by another tool
+version or an ECO netlist is placed in the same outline. The script still reports the outline that
+the netlist it reads would give, and the floorplan check holds the netlist to the 53% starting
+utilization at the frozen outline. Placement brings the utilization to 55%, and the placed design meets setup at the slow corner
 with +111.6 ps of slack on ideal clocks and estimated wires.
 
 RTL freeze
