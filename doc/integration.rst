@@ -11,10 +11,11 @@ Hand-off views
 ==============
 
 Each view is written from the routed database by ``make views`` into ``build/backend/views/``. The
-frozen design and the zeroization ECO each get a full set, the ECO's once it is built. The ECO keeps
-the outline, pins and macro placement of the frozen abstract, so the top's floorplan stays valid
-when its views replace the frozen ones. The README gives the sign-off status of the database that
-the views come from.
+frozen design and the zeroization ECO each get a full set, the ECO's from its own routed folder once
+it is built. The ECO keeps the outline, pins and macro placement of the frozen abstract, so the top's
+floorplan stays valid when its views replace the frozen ones. The README gives the sign-off status
+of the database that the views come from. Logs and intermediate files stay in ``views/work/`` and
+are not handed off.
 
 =====================  ==========================================  ====================================
 View                   File                                        Content
@@ -22,9 +23,11 @@ View                   File                                        Content
 layout                 ``kgen.gds``                                routed layout with the cells' own
                                                                    layouts
 netlist                ``kgen.v``                                  routed netlist, scan chains stitched
-constraints            ``func.sdc``, ``shift.sdc``                 one SDC a mode
+constraints            ``func_slow.sdc``, ``func_typical.sdc``,    one SDC a mode and corner, with the
+                       ``func_fast.sdc``, ``shift_slow.sdc``,      port budgets as numbers
+                       ``shift_typical.sdc``, ``shift_fast.sdc``
 abstract               ``kgen.lef``                                outline, pins, supply pins, routing
-                                                                   obstructions and the keep-out
+                                                                   obstructions, the keep-out left open
 timing                 ``kgen_slow.lib``, ``kgen_typical.lib``,    one Liberty model a corner, from the
                        ``kgen_fast.lib``                           routed parasitics
 parasitics             ``kgen.spef``                               for flat timing of the top
@@ -33,9 +36,63 @@ parasitics             ``kgen.spef``                               for flat timi
 The 21 SRAMs stay black boxes in the GDS, named by their macro (``fakeram7_256x256`` and the others
 in the specification's memory table), so the top merges their layouts in with its own. The SRAM
 Liberty models exist for the typical corner only, so the SRAM arcs inside the slow and fast timing
-models are derated estimates. Both mode SDCs take their port budgets from the mean clock arrival at
-the block's port registers through a Tcl procedure that the sign-off command installs, so a session
-that reads them must be able to source it.
+models are derated estimates.
+
+Each timing model and each SDC belongs to one corner, and a timing session should load one corner
+only. With several corners loaded, the timer mixes their clock arrivals, so that the fast model
+would carry the slow clock-to-output and hide hold misses at the top.
+
+Mode constraints
+----------------
+
+The block's own constraints count every port budget from the mean clock arrival at its port
+registers, which only a timer that sees the built clock trees can find, and they ask a procedure of
+the sign-off command for it. The hand-off SDCs need neither. At each corner we take the register
+whose clock arrival is nearest the mean, time the routed and extracted block, and write that
+register's early and late arrival into the SDC as numbers. Each input delay adds the late arrival to
+its ``-max`` and the early one to its ``-min``, and each output delay has the early arrival taken
+off its ``-max`` and the late one off its ``-min``. The clocks, uncertainties, case analysis,
+derates, driving cell, load and the reset exceptions with their reasons are those of the mode.
+
+For the frozen layout the arrivals are the same in both modes.
+
+=======  =============================  =============================
+Corner   ``core_clk`` early, late (ps)  ``ctrl_clk`` early, late (ps)
+=======  =============================  =============================
+slow     350.6, 403.4                   369.9, 418.8
+typical  258.9, 297.0                   272.6, 307.5
+fast     207.4, 238.5                   215.9, 243.0
+=======  =============================  =============================
+
+At the slow corner, for example, data on ``s_axis_tdata`` may thus reach the block's pin up to
+933.4 ps after the ``core_clk`` edge at its pin (530 + 403.4 ps).
+
+Timed with the block's netlist and parasitics, the hand-off SDCs give the slack of the block's own
+constraints on every path from an input port, to within 0.5 ps. Paths to output ports come out
+worse, by up to 53 ps at the slow corner and 31 ps at the fast one. The block's own constraints
+measure an output delay from a register inside the block, and the timer then credits the clock
+buffers that this register shares with the launching one, or takes its arrival on the side that
+favours the path. A register at the top that captures the output gets neither, so the hand-off
+numbers (early arrival for setup, late arrival for hold) are the budget that the top should plan
+with.
+
+Keep-out in the abstract
+------------------------
+
+The abstract leaves the monitor's corner open (36 x 36 um from the north and east edges), with no
+obstruction on M1 to M5 or on the vias below M6, so that the top can place and wire the monitor
+there. The router's abstract blocks the corner, because it turns the block's own routing blockages
+over the keep-out into obstructions and merges nearby shapes into them. The corner is therefore cut
+out of those obstructions afterwards, but only where the routed DEF has no shape below M6 in it. Any
+such shape would stay an obstruction of its own. The obstructions on M6 and above remain, as do the
+pins on the west and south edges. The outline stays the full rectangle, because the kit's technology
+LEF has no overlap layer for a notched one, so the top places the monitor there as a fixed instance
+that overlaps the block.
+
+``make abstract-check`` holds the ECO's abstract to the frozen one (name, direction, layer, shape and
+place of every pin, and the outline) and its DEF to the frozen SRAM placement (place and orientation
+of each instance), and checks that both abstracts leave the corner open. ``make abstract-check-case``
+shows it failing on a moved pin, an obstruction in the corner and a mirrored SRAM.
 
 Outline and pins
 ================

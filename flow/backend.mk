@@ -84,53 +84,113 @@ $(BACKEND_DIR)/kgen_congestion.png:
 	    || { tail $(BACKEND_DIR)/congestion_picture.log; exit 1; }
 	@test -s $@
 
-# Hand-off views: abstract, timing views by corner, parasitics, netlist and the mode constraints
-VIEWS_DIR := $(BACKEND_DIR)/views
+# Hand-off views
+# Every view is written from one routed folder (kgen.odb, kgen.def, kgen.v and kgen.gds) into its
+# views/ subfolder, with the logs and intermediate files in views/work/. Another routed folder gets
+# the same views with
+#   $(eval $(call views_rules,FOLDER))
+#   TARGET: $(call view_files,FOLDER)
 VIEW_CORNERS := slow typical fast
-VIEWS := $(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/kgen.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/kgen_$(corner).lib) \
-    $(VIEWS_DIR)/kgen.gds $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc
+VIEW_MODES := func shift
+VIEW_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS),$(FLOW_LEF_DIR)/$(macro).lef)
+VIEW_LIBRARY_LEFS := $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)
+VIEW_COMMON := flow/settings.tcl flow/backend_settings.tcl
+VIEW_KEEPOUT_SCRIPTS := scripts/abstract_keepout.py scripts/check_abstract.py scripts/check_floorplan.py
 
-views: $(VIEWS)
-
-$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.spef,flow/views.tcl $(BACKEND_DIR)/kgen.def $(BACKEND_COMMON)))
-$(VIEWS_DIR)/kgen.lef $(VIEWS_DIR)/kgen.spef &: $(VIEWS_DIR)/kgen.spef.inputs
-	@mkdir -p $(VIEWS_DIR)
-	$(BACKEND_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+view_files = $(addprefix $(1)/views/,kgen.lef kgen.spef kgen.v kgen.gds \
+    $(foreach corner,$(VIEW_CORNERS),kgen_$(corner).lib $(foreach mode,$(VIEW_MODES),$(mode)_$(corner).sdc)))
+view_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(1) FLOW_NETLIST=$(1)/kgen.v FLOW_SDC=$(FLOW_SDC)
 
 # The timing views take a copy of the functional constraints without the driving cell, which
 # would otherwise be counted into every arc of the model. Each corner is written in a session
 # of its own, because with several corners loaded every view gets the slow clock-to-output.
-$(eval $(call inputs_of,$(VIEWS_DIR)/view.sdc,constraints/func.sdc))
-$(VIEWS_DIR)/view.sdc:
-	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell constraints/func.sdc > $@
-
-define timing_view
-$$(eval $$(call inputs_of,$(VIEWS_DIR)/kgen_$(1).lib,flow/views.tcl $(VIEWS_DIR)/kgen.spef $(VIEWS_DIR)/view.sdc $(BACKEND_COMMON)))
-$(VIEWS_DIR)/kgen_$(1).lib:
-	$(BACKEND_ENV) VIEW=timing VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/view.sdc $(PNR) flow/views.tcl \
-	    > $(VIEWS_DIR)/timing_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$(1).log; exit 1; }
+# $(call view_timing_rule,FOLDER,CORNER)
+define view_timing_rule
+$(eval $(call inputs_of,$(1)/views/kgen_$(2).lib,flow/views.tcl $(1)/views/kgen.spef $(1)/views/work/view.sdc $(VIEW_COMMON)))
+$(1)/views/kgen_$(2).lib:
+	$(call view_env,$(1)) VIEW=timing VIEW_CORNER=$(2) VIEW_SDC=$(1)/views/work/view.sdc $(PNR) flow/views.tcl \
+	    > $(1)/views/work/timing_$(2).log 2>&1 || { tail -20 $(1)/views/work/timing_$(2).log; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.v,$(BACKEND_DIR)/kgen.def $(BACKEND_DIR)/kgen.v))
-$(VIEWS_DIR)/kgen.v:
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BACKEND_DIR)/kgen.v $@
-
-$(eval $(call inputs_of,$(VIEWS_DIR)/kgen.gds,$(BACKEND_DIR)/kgen.gds))
-$(VIEWS_DIR)/kgen.gds:
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BACKEND_DIR)/kgen.gds $@
-
-define mode_constraints
-$$(eval $$(call inputs_of,$(VIEWS_DIR)/$(1).sdc,constraints/$(1).sdc))
-$(VIEWS_DIR)/$(1).sdc:
-	@mkdir -p $(VIEWS_DIR)
-	cp constraints/$(1).sdc $$@
+# The mode constraints are written again for each corner, with every port budget a number against
+# its clock, so that they read without the sign-off procedures that count it from the clock tree.
+# $(call view_constraints_rule,FOLDER,MODE,CORNER)
+define view_constraints_rule
+$(eval $(call inputs_of,$(1)/views/$(2)_$(3).sdc,flow/views_sdc.tcl constraints/$(2).sdc $(1)/views/kgen.spef $(VIEW_COMMON)))
+$(1)/views/$(2)_$(3).sdc:
+	@mkdir -p $(1)/views/work
+	$(call view_env,$(1)) VIEW_CORNER=$(3) VIEW_SDC=constraints/$(2).sdc VIEW_OUTPUT=$$@ $(PNR) flow/views_sdc.tcl \
+	    > $(1)/views/work/$(2)_$(3).log 2>&1 || { tail -20 $(1)/views/work/$(2)_$(3).log; exit 1; }
+	@grep "^views_sdc:" $(1)/views/work/$(2)_$(3).log
 endef
-$(foreach mode,func shift,$(eval $(call mode_constraints,$(mode))))
+
+# $(call views_rules,FOLDER)
+define views_rules
+$(eval $(call inputs_of,$(1)/views/kgen.spef,flow/views.tcl $(1)/kgen.def $(VIEW_COMMON)))
+$(1)/views/kgen.spef $(1)/views/work/kgen_raw.lef &: $(1)/views/kgen.spef.inputs
+	@mkdir -p $(1)/views/work
+	$(call view_env,$(1)) VIEW=abstract VIEW_ABSTRACT=$(1)/views/work/kgen_raw.lef $(PNR) flow/views.tcl \
+	    > $(1)/views/work/abstract.log 2>&1 || { tail -20 $(1)/views/work/abstract.log; exit 1; }
+
+$(eval $(call inputs_of,$(1)/views/kgen.lef,$(VIEW_KEEPOUT_SCRIPTS) $(1)/views/work/kgen_raw.lef $(1)/kgen.def))
+$(1)/views/kgen.lef:
+	python3 scripts/abstract_keepout.py --lef $(1)/views/work/kgen_raw.lef --def $(1)/kgen.def \
+	    $(addprefix --library-lef ,$(VIEW_LIBRARY_LEFS)) --output $$@ > $(1)/views/work/keepout.log 2>&1 \
+	    || { tail -20 $(1)/views/work/keepout.log; exit 1; }
+	@cat $(1)/views/work/keepout.log
+
+$(eval $(call inputs_of,$(1)/views/work/view.sdc,constraints/func.sdc))
+$(1)/views/work/view.sdc:
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell constraints/func.sdc > $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rule,$(1),$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints_rule,$(1),$(mode),$(corner)))))
+
+$(eval $(call inputs_of,$(1)/views/kgen.v,$(1)/kgen.def $(1)/kgen.v))
+$(1)/views/kgen.v:
+	@mkdir -p $$(@D)
+	cp $(1)/kgen.v $$@
+
+$(eval $(call inputs_of,$(1)/views/kgen.gds,$(1)/kgen.gds))
+$(1)/views/kgen.gds:
+	@mkdir -p $$(@D)
+	cp $(1)/kgen.gds $$@
+endef
+
+VIEWS_DIR := $(BACKEND_DIR)/views
+$(eval $(call views_rules,$(BACKEND_DIR)))
+
+views: $(call view_files,$(BACKEND_DIR))
+
+# The ECO keeps the frozen pins and SRAM placement, and both abstracts keep the monitor's corner
+# open. Each side is a routed folder with its views, the frozen build and the ECO's by default.
+.PHONY: abstract-check abstract-check-case
+ABSTRACT_FROZEN ?= $(BACKEND_DIR)
+ABSTRACT_ECO ?= $(BUILD)/eco/backend
+ABSTRACT_CHECK = python3 scripts/check_abstract.py $(addprefix --macro-lef ,$(VIEW_MACRO_LEFS))
+
+abstract-check: $(ABSTRACT_FROZEN)/views/kgen.lef $(ABSTRACT_FROZEN)/kgen.def $(ABSTRACT_ECO)/views/kgen.lef $(ABSTRACT_ECO)/kgen.def
+	$(ABSTRACT_CHECK) --frozen-lef $(ABSTRACT_FROZEN)/views/kgen.lef --frozen-def $(ABSTRACT_FROZEN)/kgen.def \
+	    --eco-lef $(ABSTRACT_ECO)/views/kgen.lef --eco-def $(ABSTRACT_ECO)/kgen.def
+
+# The check must pass the frozen excerpt against itself, and fail an ECO excerpt with a moved pin,
+# an obstruction in the keep-out and a mirrored SRAM
+ABSTRACT_CASE_DIR ?= $(BUILD)/abstract_case
+
+abstract-check-case:
+	@mkdir -p $(ABSTRACT_CASE_DIR)
+	@$(ABSTRACT_CHECK) --frozen-lef tests/cases/abstract_frozen.lef --frozen-def tests/cases/abstract_frozen.def \
+	    --eco-lef tests/cases/abstract_frozen.lef --eco-def tests/cases/abstract_frozen.def > $(ABSTRACT_CASE_DIR)/same.log 2>&1 \
+	    || { cat $(ABSTRACT_CASE_DIR)/same.log; echo "check_abstract failed the frozen excerpt against itself" >&2; exit 1; }
+	@if $(ABSTRACT_CHECK) --frozen-lef tests/cases/abstract_frozen.lef --frozen-def tests/cases/abstract_frozen.def \
+	    --eco-lef tests/cases/abstract_eco_bad.lef --eco-def tests/cases/abstract_eco_bad.def > $(ABSTRACT_CASE_DIR)/bad.log 2>&1; then \
+	    cat $(ABSTRACT_CASE_DIR)/bad.log; echo "check_abstract passed a moved pin, a blocked keep-out and a mirrored SRAM" >&2; exit 1; fi
+	@grep -q "FAIL.*first m_axis_tdata\[3\]: OUTPUT SIGNAL M5 (42.888 0 42.912 0.192) in the ECO" $(ABSTRACT_CASE_DIR)/bad.log && \
+	    grep -q "FAIL  ECO abstract has no obstruction below M6 .*first M4" $(ABSTRACT_CASE_DIR)/bad.log && \
+	    grep -q "FAIL.*first u_band0_tile5.u_macro .* FN, frozen .* N)" $(ABSTRACT_CASE_DIR)/bad.log || \
+	    { cat $(ABSTRACT_CASE_DIR)/bad.log; echo "check_abstract failed for another reason" >&2; exit 1; }
+	@echo "check_abstract rejects a moved pin, an obstruction in the keep-out and a mirrored SRAM"
 
 clean-backend:
 	rm -rf $(BACKEND_DIR)

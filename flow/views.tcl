@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 set views_dir $build_dir/views
 
 if {$::env(VIEW) eq "abstract"} {
+  # The abstract is written as the router sees the block. The monitor's keep-out is opened in it
+  # afterwards from the DEF, because the keep-out's routing blockages and the merged shapes around it
+  # come out as obstructions there.
   read_db $build_dir/kgen.odb
-  write_abstract_lef $views_dir/kgen.lef
+  write_abstract_lef $::env(VIEW_ABSTRACT)
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
   write_spef $views_dir/kgen.spef
 } else {
