@@ -76,7 +76,7 @@ ci-function:
 ci-layout:
 	$(MAKE) global-place
 	$(MAKE) flow-check FLOW_CHECK_STAGE=4_global_place
-	$(MAKE) flow-check-case
+	$(MAKE) flow-check-case abstract-check-case
 	$(MAKE) equiv EQUIV_STAGE=4_global_place
 	$(MAKE) fourstate fourstate-case
 	$(MAKE) fourstate-netlist fourstate-netlist-case FOURSTATE_NETLIST=$(FLOW_DIR)/4_global_place.v
