@@ -6,11 +6,13 @@ The plan was reviewed before design work by working concrete cases through the r
 plan, recomputing its budgets and looking for the design's own hazards. Each row is a fault shown by
 a failing case, and the plan was changed as the row says. Rows R1 to R13 come from the first review,
 and Z1 to Z3 from a second reading of the plan. C1 and C2 review two changes that came with the RTL,
-the lane's parity by selects and the cell count.
+the lane's parity by selects and the cell count. E1 to E12 come from a review of the zeroization
+design (the specification's Zeroization section and the interface document) before its RTL was
+written, by a reviewer who had no part in it.
 
 Testbench runs are named by their ``+test=`` name (workload, retry, format, backpressure, resets,
-regs), and flow runs by their stage. The zeroization testbench belongs to the planned ECO and is not
-built yet, so the rows that rely on it are open until then.
+regs), and flow runs by their stage. "The zeroization bench" means the runs that the ECO's testbench
+patch adds, and "the ECO stage" the layout ECO on the frozen database.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +151,104 @@ built yet, so the rows that rely on it are open until then.
      - Four-phase request and acknowledge levels for the start and for each event, and START refused
        with SLVERR while the core is in reset.
      - The resets run (a reset in each cycle of the start and event transfers) and the regs run.
+   * - E1
+     - A core reset holds the SRAMs' contents until it is released, because the datapath that
+       writes them is itself in reset. The sweep starts on the release, so for a reset pulse of L
+       cycles every address is zero L + 2,049 cycles after the candidate was abandoned, within
+       2,100 only for L up to 53. A reset held for 1 ms keeps g, the support and A for that long.
+     - high
+     - No change to the design, which would mean clearing the memories through lanes that are held
+       in reset. The bound after a core reset counts from its release, and the interface and
+       integration notes state it, so that a tamper response releases the reset promptly (a pulse
+       of 53 cycles or less also meets the bound from its assertion). Listed as a limitation.
+     - The zeroization bench: a core reset at its minimum length, a longer one, and one in mid-sweep,
+       each timed from its release.
+   * - E2
+     - The review counted the last writes of a failed pass in sweep cycles 1 and 3, where lane 0
+       starts shifting fill word 0 into its write register while that register still drives the
+       pass's last write (tile 3, address 255). If the hold of the write register won over the fill
+       word, band 0 of tiles 0 and 3 would be written with stale bits and only the read-back would
+       see it. A run of the frozen RTL puts those writes in cycles 0 and 2, one cycle earlier, which
+       leaves no margin either.
+     - medium
+     - The matrix stream leaves the zeroizer two cycles later (word n in sweep cycle n + 2), so its
+       writes run from cycle 16 to 1,575, still before the support SRAM ends, and the last pass write
+       is two cycles clear of the first zero shift.
+     - The zeroization bench: rank failures at pivots 0 and 41 with every address zero when
+       ZEROIZED rises and ZEROIZE_ERROR still 0 after the read-back.
+   * - E3
+     - The specification and the interface disagree on the edge at which BUSY falls against the
+       result bit, so a bench written from one fails against the other.
+     - medium
+     - Both documents give the order of the frozen design: the result bit one core cycle before the
+       acknowledge falls. Edge E is the result-bit edge.
+     - The regs and retry runs, and the zeroization bench's timing from the result bit.
+   * - E4
+     - ZEROIZED rises before the read-back has read a word, and no STATUS bit shows when the
+       read-back has ended, so a host cannot act on ZEROIZE_ERROR before a held START runs.
+     - medium
+     - STATUS.ZEROIZE_CHECKED (bit 7) is set when the read-back ends and cleared with ZEROIZED. A
+       held START still runs after the read-back; a host that wants the verdict first waits for
+       ZEROIZE_CHECKED and reads ZEROIZE_ERROR before it writes START.
+     - The zeroization bench: the bit's rise after the read-back, and an injected nonzero word.
+   * - E5
+     - A frame with a format error is swept only after its tlast beat. A DMA that stalls in mid-frame
+       after a bad beat keeps g and part of the support in the SRAMs for as long as it stalls.
+     - medium
+     - No change: the candidate ends when its frame ends, as review item Z2 set, and the bound
+       counts from there. The interface and integration notes say so, and that the DMA must not
+       stall a frame indefinitely. Listed as a limitation.
+     - The zeroization bench: format errors on a polynomial beat and on a support beat, timed from
+       the tlast beat.
+   * - E6
+     - The read-back reuses the pivot-read command, which also loads the pivot registers, searches
+       and can raise the rank-failure flag, 256 times while the sequencer is idle. The text does not
+       say that nothing of this reaches FAIL_PIVOT, the events or the result bits, nor that a lane's
+       read path ORs its tiles.
+     - medium
+     - The specification states which registers the read-back command loads and that the
+       rank-failure flag and the events act only in pass states, and that a lane's read path is an
+       AND-OR over the tiles' delayed read enables.
+     - The zeroization bench: FAIL_PIVOT, IRQ_STATUS and the result bits unchanged across a sweep
+       after a key.
+   * - E7
+     - The zeroizer's new flops were not placed in the scan chains, which must stay 16 and balanced.
+     - medium
+     - The ECO stage swaps new flops to scan flops and stitches them into the chains, keeping the
+       16 chains within one flop of each other, and the scan shift runs on the ECO netlist.
+     - The scan-shift check on the ECO netlist.
+   * - E8
+     - The interface's row for a START that meets a core reset judged CORE_RESET and BUSY only, and
+       the worked example named a core edge for a START that the control clock samples.
+     - low
+     - The row adds ZEROIZED and its SLVERR outcome, and the example names the first control edge
+       after the core edge.
+     - The regs and resets runs.
+   * - E9
+     - The read-back text gave each lane two tiles, which holds only with three lanes.
+     - low
+     - The text says "the tiles of each lane".
+     - None needed (wording).
+   * - E10
+     - Registers outside the SRAMs keep candidate data after a sweep (the input stream register,
+       the evaluator's terms, the pivot registers), which the security review cannot see from the
+       text.
+     - low
+     - The requirement names the SRAMs only. The specification lists what each such register keeps
+       after a sweep.
+     - None (documentation).
+   * - E11
+     - The text did not say whether the column bus stages sit behind the evaluator's clock gate,
+       which would stop the zeroizer's words while that gate is closed.
+     - low
+     - The specification states that the bus stages are not gated.
+     - The zeroization bench (every matrix address zero after each kind of end).
+   * - E12
+     - PRODUCT_CYCLES can pass 2^32 under long back-pressure, and the interface does not say whether
+       it wraps.
+     - low
+     - The interface states that the counter wraps, as the frozen design does.
+     - None (documentation).
    * - C1
      - The lane forms b with two 256:1 selects per band, at p mod 256 and q mod 256, in place of an
        AND with a 768-bit mask and a 256-input XOR tree, and only mask unit 0 searches for q. Worked

@@ -8,7 +8,8 @@ block from. The design behind it is in the specification (doc/spec.rst).
 A host generates a key as follows. It writes START to CTRL, the DMA sends one input frame on
 ``s_axis``, and the block either streams the key on ``m_axis`` and ends with KEY_DONE, or ends with
 RETRY (A is singular) or FORMAT_ERROR (the frame was malformed) and sends nothing. Every end sets one
-event in IRQ_STATUS, which can raise ``irq``. The host then sends the next candidate with a new START.
+event in IRQ_STATUS, which can raise ``irq``. The block then clears its memories, and the host sends
+the next candidate with a new START once STATUS.ZEROIZED reads 1.
 
 Ports
 =====
@@ -87,7 +88,8 @@ after the frame. During the load it follows a fixed pattern: after every polynom
 exactly two cycles, because the polynomial SRAM takes one coefficient a cycle, and during the support
 beats it stays 1. The source may hold ``tvalid`` low for any number of cycles, and a beat is taken in
 a cycle with both ``tvalid`` and ``tready`` high. ``tready`` rises within 200 core cycles of the write
-response of an accepted START.
+response of an accepted START, or of the end of the read-back for a START held through it
+(see Zeroization).
 
 Format errors
 -------------
@@ -143,34 +145,45 @@ Bit   Name   Description
 0     START  a write with ``wstrb[0]`` = 1 and ``wdata[0]`` = 1 requests a candidate
 ====  =====  ===========================================================================
 
-START is accepted (OKAY) only when STATUS.BUSY = 0 and STATUS.CORE_RESET = 0, both as a STATUS read
-in the same cycle would return them. Otherwise the write answers SLVERR and has no effect. A CTRL write
-with ``wstrb[0]`` = 0 or ``wdata[0]`` = 0 answers OKAY and has no effect.
+START is accepted (OKAY) only when STATUS.BUSY = 0, STATUS.CORE_RESET = 0 and STATUS.ZEROIZED = 1,
+all as a STATUS read in the same cycle would return them. Otherwise the write answers SLVERR and has
+no effect. A CTRL write with ``wstrb[0]`` = 0 or ``wdata[0]`` = 0 answers OKAY and has no effect.
 
 STATUS (0x04)
 -------------
 
-====  ============  ==============================================================================
-Bit   Name          Description
-====  ============  ==============================================================================
-0     BUSY          1 from an accepted START until just after the candidate ends (the core is
-                    busy, or a start is on its way to the core or still acknowledged by it)
-1     KEY_DONE      the last finished candidate produced its key
-2     RETRY         the last finished candidate ended with a rank failure
-3     FORMAT_ERROR  the last finished candidate ended with a format error
-4     CORE_RESET    the core domain's synchronized reset is asserted
-====  ============  ==============================================================================
+====  ===============  ===========================================================================
+Bit   Name             Description
+====  ===============  ===========================================================================
+0     BUSY             1 from an accepted START until just after the candidate ends (the core is
+                       busy, or a start is on its way to the core or still acknowledged by it)
+1     KEY_DONE         the last finished candidate produced its key
+2     RETRY            the last finished candidate ended with a rank failure
+3     FORMAT_ERROR     the last finished candidate ended with a format error
+4     CORE_RESET       the core domain's synchronized reset is asserted
+5     ZEROIZED         the matrix, support and polynomial SRAMs have been written with zeros since
+                       the last candidate was taken or the last core reset
+6     ZEROIZE_ERROR    the read-back after a sweep found a bit that was not zero
+7     ZEROIZE_CHECKED  the read-back after that sweep has ended
+====  ===============  ===========================================================================
 
 KEY_DONE, RETRY and FORMAT_ERROR are set when a candidate ends and cleared when the core takes the
-next start, and by a core reset. At most one of them is 1.
+next start, and by a core reset. At most one of them is 1. ZEROIZED and ZEROIZE_CHECKED are cleared
+when the core takes a start and by a core reset. ZEROIZED is set when the sweep that follows an end or
+a reset has written every address, and ZEROIZE_CHECKED when the read-back after it ends.
+ZEROIZE_ERROR is set by a read-back and cleared only by a core reset.
 
-The core takes an accepted START within one core cycle of the edge that writes it. A STATUS read
-whose address handshake falls on any later edge returns BUSY = 1 with the three result bits 0, and
-CANDIDATES has already counted the new candidate. At the end of a candidate the core sets the result
-bit one core cycle before it drops its acknowledge of the start, and BUSY falls with that
-acknowledge. One STATUS read can therefore return the result bit with BUSY still 1. The end event
-reaches IRQ_STATUS only after BUSY has fallen, so a host that waits for the event, or polls until
-BUSY = 0, reads a settled STATUS.
+The core takes an accepted START within one core cycle of the edge that writes it, unless the
+read-back after a sweep is still running. Such a START is held and taken in the cycle after the
+read-back ends, at most 2,050 core cycles later (see Zeroization). A STATUS read whose address
+handshake falls on any edge after the core has taken the start returns BUSY = 1 with the three result
+bits and ZEROIZED 0, and CANDIDATES has already counted the new candidate. While a START is held,
+STATUS returns BUSY = 1 with the previous result bit and ZEROIZED = 1, and CANDIDATES has not yet
+counted it. At the end of a candidate the core sets the result bit one core cycle before it drops its
+acknowledge of the start, and BUSY falls with that acknowledge. One STATUS read can therefore return
+the result bit with BUSY still 1. The end event reaches IRQ_STATUS only after BUSY has fallen, so a
+host that waits for the event, or polls until BUSY = 0, reads a settled STATUS. There is no event for
+ZEROIZED or ZEROIZE_CHECKED, and the host polls STATUS for them.
 
 IRQ_STATUS (0x08) and IRQ_ENABLE (0x0C)
 ---------------------------------------
@@ -201,7 +214,7 @@ FAIL_PIVOT      9:0     pivot index p of the last rank failure, kept through lat
 ELIM_CYCLES     31:0    core cycles from the start of pass 0 to the end of the last pass run,
                         written when the elimination phase ends
 PRODUCT_CYCLES  31:0    core cycles from the first batch start to the acceptance of the last
-                        beat, written when the product phase ends
+                        beat, written when the product phase ends, wrapping at 2^32
 CONFIG          3:0     LANES
 CONFIG          15:8    version, 8'h01
 ==============  ======  ======================================================================
@@ -241,6 +254,8 @@ Candidate flow
    the end of pass p with RETRY, FAIL_PIVOT = p and one RETRY event, with no output beat.
 5. Product, 1,360 batches of 256 cycles with two key columns each, streamed in order.
 6. The candidate ends with KEY_DONE and one KEY_DONE event when the beat with ``tlast`` is taken.
+7. Zeroization after every end, a write sweep of 2,048 cycles that ends with ZEROIZED = 1, then a
+   read-back of 2,050 cycles. START is refused during the sweep and held during the read-back.
 
 Resets
 ======
@@ -265,8 +280,12 @@ Core reset alone
 * Any event not yet delivered to IRQ_STATUS is dropped. IRQ_STATUS, IRQ_ENABLE and ``irq`` keep their
   values, and AXI4-Lite works throughout.
 * CANDIDATES, FAIL_PIVOT, ELIM_CYCLES and PRODUCT_CYCLES read 0 from the reset on.
-* CORE_RESET falls a few cycles after ``core_rst_n`` rises (the synchronizer and one register). A START
-  written in that window is either refused or starts a candidate, and either outcome is correct.
+* CORE_RESET falls a few cycles after ``core_rst_n`` rises (the synchronizer and one register).
+* The memories keep their contents while the reset is held. When it ends, the core sweeps and reads
+  back its memories as after a candidate, so ZEROIZED reads 0 and START is refused with SLVERR until
+  the sweep ends, 2,049 cycles after the first edge that samples ``core_rst_n`` high. A core reset
+  during a sweep or a read-back starts the sweep again.
+* ZEROIZE_ERROR and ZEROIZE_CHECKED read 0 from the reset on.
 
 Control reset alone
 -------------------
@@ -275,7 +294,10 @@ Control reset alone
   with no response after the reset. The master must drop its side too.
 * A candidate already taken by the core goes on, and BUSY reads 1 after the reset until it ends.
 * A START accepted but not yet taken by the core either starts its candidate or is lost, never both
-  and never twice. BUSY after the reset shows which.
+  and never twice. BUSY after the reset shows which. A START held through the read-back is such a
+  START.
+* The zeroizer is in the core domain, so a sweep or a read-back goes on, and ZEROIZED,
+  ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values.
 * An event that happens while the control domain is in reset is held by the core and set in IRQ_STATUS
   after the reset ends. An event whose transfer from the core was under way when the reset came is set
   at most once after the reset.
@@ -288,8 +310,9 @@ Both resets
 When the two resets overlap, each domain does what it does alone, and the core reset drops every
 event still held for the control domain. The resets may be released in either order. If the control
 domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused until the core is out of
-reset. If the core leaves first, it stays idle until a START. After both, every register reads its
-reset value, which is 0 everywhere except CONFIG.
+reset. If the core leaves first, it sweeps and reads back its memories and then stays idle until a
+START. After both, every register reads its reset value, which is 0 everywhere except CONFIG, until
+the sweep sets STATUS.ZEROIZED.
 
 Requests that meet
 ==================
@@ -305,9 +328,9 @@ Requests that meet
    * - START while CORE_RESET = 1
      - SLVERR, no effect.
    * - START in the cycle a core reset asserts or ends
-     - Judged on CORE_RESET and BUSY as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped.
+     - Judged on CORE_RESET, BUSY and ZEROIZED as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped. When the reset ends, ZEROIZED is 0, so the START answers SLVERR.
    * - START in the cycle a candidate ends
-     - Judged on BUSY as a read in that cycle returns it. A refused START must be repeated.
+     - Judged on BUSY and ZEROIZED as a read in that cycle returns them. ZEROIZED is 0 from the take of the candidate until its sweep ends, so the START answers SLVERR and must be repeated once ZEROIZED is 1.
    * - Write and read of one register whose handshakes complete in the same cycle
      - The read returns the value before the write.
    * - W1C clear of an IRQ_STATUS bit in the cycle its event is set
@@ -326,13 +349,64 @@ Requests that meet
      - Set in IRQ_STATUS after that reset ends.
    * - Event not yet delivered when a core reset comes
      - Dropped.
+   * - START while ZEROIZED = 0 (a candidate has ended or a core reset has come, and its sweep runs)
+     - SLVERR, no effect.
+   * - START in the cycle ZEROIZED is set
+     - Judged on ZEROIZED as a read in that cycle returns it.
+   * - START while the read-back runs (ZEROIZED = 1, ZEROIZE_CHECKED = 0, BUSY = 0)
+     - OKAY, and held. BUSY reads 1 from the write response. The core takes it on edge E + 4,099, and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
+   * - Core reset during a sweep or a read-back
+     - The sweep starts again after the reset, ZEROIZE_ERROR clears and a held START is dropped.
+   * - Control reset during a sweep or a read-back
+     - The sweep or read-back goes on. A held START is lost or taken, and BUSY after the reset shows which.
+   * - Nonzero bit found by the read-back
+     - ZEROIZE_ERROR is set and the read-back goes on to its end. A held START still runs. A host that wants the verdict first waits for ZEROIZE_CHECKED and reads ZEROIZE_ERROR before it writes START.
 
-Zeroization (planned ECO)
-=========================
+Zeroization
+===========
 
-The planned zeroization ECO adds two STATUS bits and one refusal rule, described in the
-specification. STATUS bit 5 (ZEROIZED) is set when the write sweep after a candidate or a core reset
-ends, and STATUS bit 6 (ZEROIZE_ERROR) is set by a nonzero word in the read-back pass and kept until a
-core reset. START is refused with SLVERR while ZEROIZED = 0, and a START accepted during the read-back
-is held until the read-back ends, so ``s_axis_tready`` can then rise up to about 2,100 cycles after
-the write response. In the frozen design both bits read 0 and the refusal rule does not apply.
+After every candidate and every core reset the block writes zeros to every address of its matrix,
+support and polynomial SRAMs (the sweep) and then reads every address back (the read-back). The
+specification describes how. At the ports the sweep is seen only through STATUS and the refusal of
+START, and its timing is counted in core clock edges from an edge E, which each kind of end fixes as
+follows. An edge takes a beat when ``tvalid`` and ``tready`` are both high before it.
+
+=================  ==========================================================  ===================
+End                Port event                                                  Edge E
+=================  ==========================================================  ===================
+KEY_DONE           edge A that takes the key beat with ``m_axis_tlast``        A + 2
+FORMAT_ERROR       edge B that takes the frame's beat with ``s_axis_tlast``    B + 3
+RETRY at pivot p   edge B that takes the frame's last beat                     B + 67,666
+                                                                               + 1,036 (p + 1)
+core reset         first edge R that samples ``core_rst_n`` high               R + 1
+=================  ==========================================================  ===================
+
+The RETRY row holds for three lanes, where a pass takes 1,036 cycles. Edge E sets the result bit, so
+a STATUS read whose address handshake falls on edge E + 1 or later returns it. From edge E:
+
+=============  ================================================================================
+Edge           Event
+=============  ================================================================================
+E + 1          the acknowledge of the start falls, so a read on edge E + 2 or later returns
+               BUSY = 0
+E + 2,048      the sweep ends and ZEROIZED is set, so a read on edge E + 2,049 or later returns 1
+E + 4,098      the read-back ends, ZEROIZE_ERROR has taken every bit read, and ZEROIZE_CHECKED
+               is set
+E + 4,099      a START held through the read-back is taken by the core
+=============  ================================================================================
+
+ZEROIZED is therefore set 2,050 cycles after a key's last beat, 2,051 cycles after the last beat of a
+frame with a format error, 2,048 cycles after a retry's result bit and 2,049 cycles after a core reset,
+all within the specification's 2,100. START is refused from E to E + 2,048, accepted and held from
+E + 2,049 to E + 4,097, and accepted and taken at once after that. ``s_axis_tready`` stays 0 through
+the sweep and the read-back, unless a START has been taken.
+
+The memories keep their contents while a core reset is held, so the bound after a core reset counts
+from its release. Counted from the edge at which the reset abandons the candidate, two edges after the
+first edge that samples ``core_rst_n`` low, it holds for a pulse of at most 53 cycles. A candidate with
+a format error ends when its frame ends, at the beat with ``tlast``, so g and the support words loaded
+so far stay in the SRAMs for as long as the DMA stalls before that beat. The DMA must not stall a frame
+indefinitely.
+
+In the frozen design, which has no zeroizer, both bits read 0 and ZEROIZED does not take part in the
+refusal of START.

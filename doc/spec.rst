@@ -545,42 +545,314 @@ Vt and layers
 LVT and RVT cells are used freely, and SLVT cells on at most 25% of the cells. Signals route on M1 to
 M7, and M8 and M9 carry supply only.
 
-Zeroization (planned ECO)
-=========================
+Zeroization
+===========
 
-After the frozen design closes, a late change adds zeroization. After every candidate, whether it
-ends with a key, a retry, a format error or a core reset, every address of the 18 matrix SRAMs, the
-support SRAM and the polynomial SRAM must read zero within 2,100 core cycles. The change is made as an
-ECO on the frozen database, with its own sign-off variant of ``kgen`` under the same limits, and the
-outline, pins and macro placement stay as frozen.
+After every candidate, whether it ends with a key, a retry or a format error, and after every core
+reset, the zeroizer writes zeros to every address of the 18 matrix SRAMs, the support SRAM and the
+polynomial SRAM, and then reads every address back. The requirements ask for every address to read
+zero within 2,100 core cycles of the candidate's end, and for no candidate to start before then.
+STATUS.ZEROIZED (bit 5) reports the end of the writes, STATUS.ZEROIZE_ERROR (bit 6) any nonzero bit
+found by the read-back, and STATUS.ZEROIZE_CHECKED (bit 7) the end of the read-back. What this looks like at the ports, with the edge from which the bound is
+counted for each kind of end, is given in the interface document (Zeroization).
 
-The support SRAM alone needs 2,048 write cycles, so the sweep must start within 52 cycles of the
-candidate's end. The matrix SRAMs (256 addresses each) and the polynomial SRAM (64) are cleared in
-parallel with it. The matrix write-data registers already take a one-hot or an evaluator word, so
-clearing adds a select rather than a new path, and the placement density near the SRAM control
-registers is kept below 70% to leave room for it.
+The change is made as an ECO on the frozen routed database (see RTL freeze). The layout ECO copies
+the fan-in cones of the registers and macro pins whose function changes, so the zeroizer reaches the
+memories only through drive points that exist already, and each of those gets one more select in
+front of a register or a macro pin. The lanes, the tile controls and the 2,304 write-register bits
+are not changed.
 
-A sweep would be visible at no port, because the next candidate overwrites every address before it
-reads it. A read-back pass after the write sweep therefore ORs every word into a sticky error bit,
-which the testbench checks along with the completion time.
+Zeroizer
+--------
 
-The sweep behaves as follows.
+The zeroizer (``kgen_zeroizer``) is a state machine in the core domain with three states.
 
-1. The candidate ends and the sweep starts within 52 cycles. STATUS.ZEROIZED (bit 5) reads 0.
-2. The write sweep ends within 2,100 cycles of the candidate's end, and ZEROIZED is set.
-3. The read-back pass follows. A nonzero word sets STATUS.ZEROIZE_ERROR (bit 6), which stays set
-   until a core reset.
-4. A START is refused with SLVERR while ZEROIZED = 0. A START accepted after ZEROIZED is set, while
-   the read-back is still running, is held and runs when the read-back ends. BUSY reads 1 from its
-   write response as for any accepted START.
+=====  ===========  ======================================================================
+State  Cycles       Work
+=====  ===========  ======================================================================
+SWEEP  2,048        zeros are written, one support address a cycle, with the polynomial
+                    SRAM and the matrix in parallel
+CHECK  2,050        every address is read back, one support address a cycle, and every bit
+                    read is ORed into ZEROIZE_ERROR
+IDLE                until the next candidate's end
+=====  ===========  ======================================================================
 
-A core reset also leaves key material behind, so the zeroizer resets into its sweeping state.
-ZEROIZED reads 0 after a core reset until that sweep's writes end, and the sequencer ignores a start
-while the zeroizer sweeps. This also avoids the deadlock that a reset value of "not done" with no
-sweep would cause at power-up.
+The zeroizer enters SWEEP on the edge at which the sequencer ends a candidate, which is the edge that
+sets the result bit (KEY_DONE, RETRY or FORMAT_ERROR). We call it edge E. The sequencer drops its
+acknowledge of the start, and with it STATUS.BUSY, one edge later, as in the frozen design. A core
+reset puts the zeroizer into SWEEP at step 0, whatever it was doing, so the sweep also follows a reset
+in mid-candidate, in mid-sweep or at power-up (review item R4). For a reset, edge E is the last edge
+at which the synchronized reset is seen asserted.
 
-A frame dropped for a format error still ends its candidate (as aborted), so the sweep follows it
-and no part of g or the support is left behind.
+The SRAMs keep their contents while a core reset is held, because the lanes and the column bus that
+write them are themselves in reset (review item E1). The sweep therefore runs from the release, and
+the bound after a core reset counts from it. Counted from the edge at which the reset abandons the
+candidate, every address is zero L + 2,047 cycles later for a pulse that the pin holds low for L
+edges, so a pulse of 53 cycles or less meets the bound from that edge too. A tamper response must
+release the reset promptly.
+
+The sequencer is kept out while the zeroizer is busy (SWEEP or CHECK): the start request from the
+register file is masked in front of the sequencer, so an idle core neither takes nor acknowledges a
+start until the zeroizer is idle. The loader and the evaluator are therefore idle whenever the
+zeroizer drives their memories.
+
+==================  ======  ==============================================================
+Register            Bits    Use
+==================  ======  ==============================================================
+state               2       IDLE, SWEEP, CHECK; a core reset sets SWEEP
+busy                1       a copy of state != IDLE for the sequencer's start, so that the
+                            start path does not share the fan-out of the pin selects
+step                12      support and polynomial address in SWEEP (0..2,047) and CHECK
+                            (0..2,049, the last two for the pipeline)
+sweep column        11      matrix column of the next bus word, tile in bits 10:8
+sweep word          4       word number of the next bus word
+check delay         4       the matrix read command, delayed to the cycle in which its words
+                            stand in the lanes' read registers
+memory check        1       a support and polynomial read in the previous cycle, so their data
+                            is valid now
+memory nonzero      1       OR of the support and polynomial read data
+lane nonzero        LANES   OR of each lane's 768-bit read register
+zeroized            1       STATUS.ZEROIZED
+zeroize error       1       STATUS.ZEROIZE_ERROR, sticky until a core reset (review item R6)
+zeroize checked     1       STATUS.ZEROIZE_CHECKED (review item E4)
+==================  ======  ==============================================================
+
+That is 42 flops with three lanes. ZEROIZED is set on the edge that takes the last support write, and
+ZEROIZE_CHECKED on the edge that ends CHECK. Both are cleared on the edge at which the core takes a
+start, together with the result bits, and by a core reset, so ZEROIZED reads 0 from the start of a
+candidate until its sweep has ended. The zeroize error is set by a nonzero read in CHECK and cleared
+only by a core reset.
+
+Support and polynomial SRAMs
+----------------------------
+
+The pins of both SRAMs are driven by a select between the loader, during the load, and the evaluator.
+A second select in front of it hands the pins to the zeroizer while the zeroizer is not IDLE.
+
+=============  ===========================  ===========================
+Pin            Support SRAM                 Polynomial SRAM
+=============  ===========================  ===========================
+address        step[10:0]                   step[5:0]
+write enable   SWEEP                        SWEEP
+read enable    CHECK and step < 2,048       CHECK and step < 2,048
+write data     0                            0
+=============  ===========================  ===========================
+
+The polynomial SRAM follows the support SRAM's enables, so each of its 64 addresses is written and
+read 32 times. That costs nothing in time and saves a decode. The enables are decoded from the state
+register, so they are exclusive from any power-up state, as the enables of every memory are. The
+support SRAM needs 2,048 writes and binds the whole schedule. It starts in the first cycle after edge
+E, so of the 52 cycles that the bound leaves above 2,048, at most three are spent between the ports
+and edge E.
+
+While a core reset lasts, the zeroizer holds SWEEP at step 0, so address 0 of both SRAMs is written
+with zeros in every cycle of the reset. This is harmless and keeps the reset out of the pin selects.
+
+Matrix SRAMs through the fill path
+----------------------------------
+
+The column bus source register (stage 0 of the bus) takes a third source beside the identity words
+and the evaluator's words: a word with the fill flag set, zero data, and the zeroizer's column and
+word numbers. The zeroizer's words have priority, although no other source is active while it sweeps.
+A product slice ignores fill words, so the words reach only the lanes, and each lane treats them
+exactly like the fill of a candidate.
+
+A lane assembles fill words in its write register, a band at a time (words 0 to 3 into band 0, 4 to 7
+into band 1, 8 to 11 into band 2), and writes one tile address in all three bands in the cycle after
+word 11. After a candidate the write register still holds the last word it wrote, so the first
+column of each lane is sent as the whole twelve words, which shift zeros into every band. From then
+on the write register stays zero, and every other column is sent as word 11 alone and writes one tile
+address a cycle. The columns go in order from 0 to 1,535, and the first column of tiles 0 to
+LANES - 1 is the one sent in full.
+
+==========  ============  ==========  ============
+Words       Columns       Tile        Word numbers
+==========  ============  ==========  ============
+0..11       0             0 (lane 0)  0..11
+12..266     1..255        0           11
+267..278    256           1 (lane 1)  0..11
+279..533    257..511      1           11
+534..545    512           2 (lane 2)  0..11
+546..800    513..767      2           11
+801..1,568  768..1,535    3, 4, 5     11
+==========  ============  ==========  ============
+
+The stream is 1,536 + 11 x LANES words, 1,569 with three lanes. Word n leaves the zeroizer in cycle
+n + 2 of the sweep, reaches lane l on bus stage 1 + (l mod 3) in cycle n + 4 + (l mod 3), and its tile
+write happens in cycle n + 5 + (l mod 3). The first matrix write is therefore in cycle 16 (tile 0,
+address 0) and the last in cycle 1,575 (tile 5, address 255), well before the support SRAM ends.
+
+The stream is held back two cycles for a rank failure, which leaves the last writes of its pass in
+flight. With three lanes they land in cycles 1 and 3 of the next pass. The sequencer spends cycle 0
+of the next pass in DONE, so these are cycles 0 and 2 of the sweep, and the last update of a write
+register is in cycle 0. Lane 0's first zero shift then takes effect on the edge that ends cycle 4,
+two cycles after the last elimination write, and the first fill write comes in cycle 16. The fill
+and elimination writes therefore never meet in a write register or at a tile address. The same holds
+with two and six lanes, because the last write of a pass always lands in cycle 3 of the next one.
+
+The column bus stages and the lanes run on the core clock with no gate. Only the evaluator and the
+product slices sit behind clock gates, so the zeroizer's words pass whatever those gates do.
+
+Read-back
+---------
+
+CHECK reads every address once and ORs every bit into the zeroize error (review item R6). Without it
+the sweep would be visible at no port, because the next candidate overwrites every address before it
+reads it.
+
+* Support and polynomial SRAMs: address step in cycle step of CHECK. The read data is valid in the
+  next cycle, when the memory check flop says so, and its OR is registered as memory nonzero.
+* Matrix SRAMs: the sequencer's lane command registers take a fourth source, a read of all six
+  tiles with capture at address step, for step 0 to 255. Each lane reads all of its tiles at once
+  and takes their OR into its read register, and the zeroizer ORs each lane's read register into
+  its lane nonzero flop. Several tiles are ORed in one word, which would hide which tile holds a
+  bit, but only whether any bit is set matters.
+
+A lane's read path is an AND-OR over its tiles. Each tile's read data is gated by that tile's read
+enable, delayed to the cycle of the data, and the gated words are ORed, so the path picks the one
+tile read during a pass and ORs every tile of the lane during the read-back.
+
+The read-back command loads only the lanes' tile read enables and addresses, their access and data
+stage registers and their read registers. The central pivot register takes a word only on the pivot
+capture, which the sequencer raises in cycle 3 of a pass in ELIMINATE, so the pivot registers, the
+search and the rank-failure flag never see a read-back word. The rank-failure flag acts only at the
+end of a pass in ELIMINATE, FAIL_PIVOT is written only there, and the result bits and events only at
+a candidate's end (review item E6).
+
+================  ============================================================================
+Cycle of CHECK    Event (j = 0..2,047)
+================  ============================================================================
+j                 support address j and polynomial address j mod 64 read; for j < 256 the
+                  zeroizer asks for matrix address j
+j + 1             support and polynomial data valid, their OR registered as memory nonzero;
+                  the sequencer's command register holds the matrix read
+j + 2             zeroize error takes memory nonzero; every tile reads matrix address j
+j + 3             matrix read data ORed over each lane's two tiles
+j + 4             read registers hold the words, lane nonzero registered
+j + 5             zeroize error takes lane nonzero
+2,049             last error update (support address 2,047); CHECK ends and ZEROIZE_CHECKED
+                  is set on the edge that ends this cycle, E + 4,098
+================  ============================================================================
+
+A register named in a row takes its value on the edge that ends that cycle.
+
+A nonzero word sets the error and CHECK goes on to its end. The error does not stop a start. The
+host reads it in STATUS and can clear it only with a core reset, which sweeps again.
+
+Schedule
+--------
+
+Cycle k of the sweep lies between edges E + k and E + k + 1, and a write in cycle k is taken by its
+SRAM on edge E + k + 1.
+
+===================  =======================================================================
+Edge or cycle        Event
+===================  =======================================================================
+edge E               result bit set, core busy falls, zeroizer enters SWEEP at step 0
+cycles 0..2,047      support address k written in cycle k
+cycles 0..2,047      polynomial address k mod 64 written in cycle k
+cycles 2..1,570      matrix bus words leave the zeroizer
+cycles 16..1,575     matrix tile writes
+edge E + 2,048       last support write taken, ZEROIZED set, CHECK starts
+edge E + 4,098       CHECK ends, ZEROIZE_CHECKED set, zeroizer IDLE
+edge E + 4,099       a start held through CHECK is taken by the core
+===================  =======================================================================
+
+A whole zeroization takes 4,098 cycles, or about 4.8 us, which adds about 0.5% to a failed candidate
+and 0.3% to a full-rank one.
+
+Example: sweep after a retry
+----------------------------
+
+The rank-deficient test case fails at pivot 41. Its frame's last beat is taken on edge B, the fill
+and 42 passes follow, and the candidate ends on edge E = B + 67,666 + 42 x 1,036 = B + 111,178.
+Cycles are counted from E as in the schedule, so cycle -1 lies between edges E - 1 and E.
+
+=====================  =============================================================
+Cycle or edge          Event
+=====================  =============================================================
+cycles -1,037..-2      pass 41, its cycles 0 to 1,035
+cycle -1               the sequencer in DONE
+edge E                 STATUS.RETRY set, SWEEP starts
+edge E + 1             the acknowledge falls, and STATUS.BUSY with it
+cycle 0                support and polynomial address 0 written
+cycles 0 and 2         the pass's last two tile writes in each lane
+cycle 2                bus word 0 leaves the zeroizer
+cycle 4                bus word 0 reaches lane 0, whose write register starts to
+                       shift zeros
+cycle 16               tile 0 address 0 written with zeros in all three bands
+cycle 1,575            tile 5 address 255 written, the matrix is clear
+edge E + 2,048         last support write taken, ZEROIZED set, CHECK starts
+cycle 2,052            first matrix read data in the lanes' read registers
+edge E + 4,098         CHECK ends with ZEROIZE_ERROR still 0, ZEROIZE_CHECKED set
+=====================  =============================================================
+
+A host that polls STATUS reads RETRY = 1 from a read on edge E + 1, BUSY = 0 from E + 2, ZEROIZED = 1
+from E + 2,049 and ZEROIZE_CHECKED = 1 from E + 4,099. A START written between E and E + 2,048
+answers SLVERR. A START written on the first control edge after E + 3,000 answers OKAY and is held,
+and the core takes it on edge E + 4,099.
+
+Cost and placement
+------------------
+
+The new logic is the zeroizer (42 flops, its counters and decodes), the OR trees over the three lanes'
+read registers (2,304 inputs), and one select at each drive point: the 81 column bus stage-0 flops,
+the sequencer's lane command flops, and the address, write-data and enable pins of the support and
+polynomial SRAMs. The masked start request reaches every register that takes a start (the phase, the
+acknowledge, the busy and result bits, CANDIDATES and the load start), and the register file gets
+the three STATUS bits and the refusal. We estimated about 1,200 cells, of which the OR trees take
+about 600. Synthesis at the slow corner, with the settings of the frozen design, gives the following.
+
+=====================  ========  =========  ====================
+Netlist                Cells     Flops      Cell area (um2)
+=====================  ========  =========  ====================
+frozen (RTL freeze)    91,571    23,551     14,071
+with the zeroizer      92,669    23,593     14,192
+difference             +1,098    +42        +121
+=====================  ========  =========  ====================
+
+Synthesis estimates the new paths with at least 210 ps of slack on ideal clocks. Each lane's OR
+tree and lane nonzero flop belong in that lane's channel beside the read register, and the rest
+near the column bus source in the west part of the core. The ECO stage swaps
+the new flops to scan flops and stitches them into the 16 chains, which stay within one flop of each
+other, and the scan-shift check runs on the ECO netlist (review item E7).
+
+What a sweep leaves in registers
+--------------------------------
+
+The requirements name the SRAMs only, and the sweep clears only them and the registers on its way.
+Other registers keep candidate data after a sweep, as listed below (review item E10). Clearing them
+would change several thousand more registers of the frozen layout.
+
+=====================================  ========================================================
+Registers                              Content after a sweep
+=====================================  ========================================================
+column bus stages, lanes' write and    zeros, from the sweep and the read-back
+read registers
+loader input flops                     whatever the stream pins carry, the frame's last beat
+                                       while the DMA holds it
+loader coefficient and support word    the last polynomial coefficient written and the last
+                                       support beat (a_3486 and a_3487)
+evaluator                              the last a_j, g(a_j) and the terms of its inversion,
+                                       and the last power; its column register empties as its
+                                       words leave
+central pivot register and the three   the last pivot column, a column of the partly reduced
+channel copies                         matrix, and mask unit 0's search registers parts of it
+product slices                         after a key, band words of H columns 3,486 and 3,487
+                                       and partial sums of the last two key columns
+staging register and staging SRAM      public-key words only
+=====================================  ========================================================
+
+Testing
+-------
+
+The testbench sees the sweep through STATUS. It times ZEROIZED against the end events of the
+interface document for a key, a retry, a format error and a core reset, and prints the largest
+distance as ``FIGURE zeroize_cycles``, which must not pass 2,100. It also checks that START is refused
+until ZEROIZED, that a START during the read-back is held and then runs, and that ZEROIZE_ERROR stays 0.
+A core reset at a random point of a candidate and of a sweep, followed by a START in the first cycle
+after the reset, must give SLVERR (review item R4). The reference model has a transaction-level model of
+the zeroizer that gives these edges for a sequence of ends, resets and starts.
 
 Reference model and test cases
 ==============================

@@ -1,0 +1,588 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -16,6 +16,7 @@
+     "rtl/kgen_lane.sv",
+     "rtl/kgen_product_slice.sv",
+     "rtl/kgen_staging.sv",
++    "rtl/kgen_zeroizer.sv",
+     "rtl/kgen.sv"
+   ],
+   "inc": [],
+diff -ruN a/model/kgen_model.py b/model/kgen_model.py
+--- a/model/kgen_model.py
++++ b/model/kgen_model.py
+@@ -272,6 +272,132 @@
+     return mismatches
+ 
+ 
++# Zeroization, in core clock edges
++#
++# Edge E is the edge at which a candidate ends (its result bit is set) or the last edge of a core
++# reset. Cycle k of the sweep lies between edges E + k and E + k + 1.
++
++SUPPORT_WORDS = 2048
++POLY_WORDS = 64
++SWEEP_CYCLES = SUPPORT_WORDS
++CHECK_CYCLES = SUPPORT_WORDS + 2
++ZEROIZE_BOUND = 2100
++FILL_EDGES = 67666
++END_OFFSETS = {"key": 2, "format": 3, "reset": 1}
++MATRIX_READS = TILE_COLUMNS
++MATRIX_STREAM_DELAY = 2
++MATRIX_CHECK_DELAY = 5
++MEMORY_CHECK_DELAY = 2
++
++
++def pass_cycles(lanes):
++    return 3072 // lanes + 12
++
++
++def end_edge(kind, port_edge, pivot=None, lanes=3):
++    """Edge E for an end seen at the ports.
++
++    port_edge is the edge that takes the key's last beat ("key"), the frame's beat with tlast
++    ("format" and "retry"), or the first edge that samples core_rst_n high ("reset").
++    """
++    if kind == "retry":
++        if lanes != 3:
++            raise ValueError("the fill figure holds for three lanes")
++        return port_edge + FILL_EDGES + (pivot + 1) * pass_cycles(lanes)
++    return port_edge + END_OFFSETS[kind]
++
++
++def matrix_sweep_words(lanes=3):
++    """(column, word) of each column bus word of the sweep, in the order sent.
++
++    The first column of tiles 0 to lanes - 1 goes as all twelve words, which clear the lane's
++    write register; every other column goes as word 11 alone.
++    """
++    words = []
++    for column in range(TILES * TILE_COLUMNS):
++        tile, address = divmod(column, TILE_COLUMNS)
++        first = 0 if address == 0 and tile < lanes else BEATS_PER_COLUMN - 1
++        words += [(column, word) for word in range(first, BEATS_PER_COLUMN)]
++    return words
++
++
++def matrix_sweep(lanes=3, start_words=None, words=None):
++    """Follow each lane's write register through the sweep.
++
++    Returns {(tile, address): (sweep cycle of the write, band words written)}. start_words gives
++    the write registers' contents at edge E (three band words a lane), as a candidate leaves them,
++    and words another stream of bus words than the sweep's own.
++    """
++    registers = [list(start_words[lane]) if start_words else [0, 0, 0] for lane in range(lanes)]
++    band_mask = (1 << BAND_ROWS) - 1
++    writes = {}
++    for number, (column, word) in enumerate(words or matrix_sweep_words(lanes)):
++        tile, address = divmod(column, TILE_COLUMNS)
++        lane = tile % lanes
++        band = word // 4
++        registers[lane][band] = registers[lane][band] >> 64
++        if word == BEATS_PER_COLUMN - 1:
++            cycle = number + MATRIX_STREAM_DELAY + 3 + lane % 3
++            assert (tile, address) not in writes
++            writes[(tile, address)] = (cycle, tuple(value & band_mask for value in registers[lane]))
++    return writes
++
++
++def sweep_schedule(lanes=3):
++    """Sweep cycles of the writes and the edges of the phases, relative to edge E."""
++    writes = matrix_sweep(lanes)
++    return {
++        "support_writes": (0, SUPPORT_WORDS - 1),
++        "poly_writes": (0, SWEEP_CYCLES - 1),
++        "matrix_words": len(matrix_sweep_words(lanes)),
++        "matrix_writes": (min(cycle for cycle, _ in writes.values()),
++                          max(cycle for cycle, _ in writes.values())),
++        "zeroized_edge": SWEEP_CYCLES,
++        "check_end_edge": SWEEP_CYCLES + CHECK_CYCLES,
++        "held_start_edge": SWEEP_CYCLES + CHECK_CYCLES + 1,
++        "last_matrix_check_edge": SWEEP_CYCLES + MATRIX_READS + MATRIX_CHECK_DELAY,
++        "last_memory_check_edge": SWEEP_CYCLES + SUPPORT_WORDS + MEMORY_CHECK_DELAY,
++    }
++
++
++class Zeroizer:
++    """STATUS.ZEROIZED, STATUS.ZEROIZE_CHECKED and the fate of START, one event at a time, in edge order.
++
++    A STATUS read or a START write on an edge sees the registers as they were before that edge.
++    """
++
++    def __init__(self):
++        self.sweep_edge = None
++        self.taken_edge = None
++
++    def end(self, edge):
++        self.sweep_edge = edge
++        self.taken_edge = None
++
++    def core_reset(self, release_edge):
++        self.end(release_edge + END_OFFSETS["reset"])
++
++    def zeroized(self, edge):
++        if self.sweep_edge is None or edge <= self.sweep_edge + SWEEP_CYCLES:
++            return False
++        return self.taken_edge is None or edge <= self.taken_edge
++
++    def checked(self, edge):
++        if self.sweep_edge is None or edge <= self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES:
++            return False
++        return self.taken_edge is None or edge <= self.taken_edge
++
++    def busy(self, edge):
++        return self.sweep_edge is not None and edge <= self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES
++
++    def start(self, edge):
++        """A START written on this edge: ("refused", None), ("taken", edge) or ("held", edge)."""
++        if self.taken_edge is not None or not self.zeroized(edge):
++            return "refused", None
++        self.taken_edge = max(edge + 1, self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES + 1)
++        return ("held" if self.taken_edge > edge + 1 else "taken"), self.taken_edge
++
++
+ # Hex files
+ 
+ def read_hex(path):
+diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
+--- a/rtl/kgen.sv
++++ b/rtl/kgen.sv
+@@ -83,6 +83,9 @@
+   logic [9:0]  fail_pivot;
+   logic [31:0] elim_cycles;
+   logic [31:0] product_cycles;
++  logic        zeroized;
++  logic        zeroize_error;
++  logic        zeroize_checked;
+ 
+   kgen_regs #(
+     .LANES(LANES)
+@@ -119,7 +122,10 @@
+     .candidates         (candidates),
+     .fail_pivot         (fail_pivot),
+     .elim_cycles        (elim_cycles),
+-    .product_cycles     (product_cycles)
++    .product_cycles     (product_cycles),
++    .status_zeroized    (zeroized),
++    .status_zeroize_error(zeroize_error),
++    .status_zeroize_checked(zeroize_checked)
+   );
+ 
+   // sequencer
+@@ -154,6 +160,11 @@
+   logic        reserve;
+   logic        space;
+   logic        key_sent;
++  logic        candidate_start;
++  logic        candidate_end;
++  logic        check_read;
++  logic [7:0]  check_address;
++  logic        zeroize_busy;
+ 
+   // column bus: source register, then one register per channel
+   logic        bus_valid [4];
+@@ -167,7 +178,7 @@
+   ) u_sequencer (
+     .clock              (core_clk),
+     .reset              (core_reset),
+-    .start_request      (start_request),
++    .start_request      (start_request && !zeroize_busy),
+     .start_acknowledge  (start_acknowledge),
+     .core_busy          (core_busy),
+     .status_key_done    (status_key_done),
+@@ -212,7 +223,11 @@
+     .key_start          (key_start),
+     .reserve            (reserve),
+     .space              (space),
+-    .key_sent           (key_sent)
++    .key_sent           (key_sent),
++    .candidate_start    (candidate_start),
++    .candidate_end      (candidate_end),
++    .check_read         (check_read),
++    .check_address      (check_address)
+   );
+ 
+   // The loader and the evaluator share the polynomial and support memories by phase, which also keeps the enables
+@@ -266,21 +281,46 @@
+     .word_last          (word_last)
+   );
+ 
++  // The zeroizer takes both memories while it is busy, when the sequencer starts no candidate.
++  logic        memory_select;
++  logic        zeroize_write_enable;
++  logic        zeroize_read_enable;
++  logic [10:0] zeroize_address;
++  logic        poly_read_enable;
++  logic        poly_write_enable;
++  logic [5:0]  poly_address;
++  logic [20:0] poly_write_data;
++  logic        support_read_enable;
++  logic        support_write_enable;
++  logic [10:0] support_address;
++  logic [38:0] support_write_data;
++
++  assign poly_read_enable = memory_select ? zeroize_read_enable : evaluator_poly_read_enable && !loading;
++  assign poly_write_enable = memory_select ? zeroize_write_enable : loader_poly_write_enable && loading;
++  assign poly_address = memory_select ? zeroize_address[5:0]
++                        : (loading ? loader_poly_address : evaluator_poly_address);
++  assign poly_write_data = memory_select ? 21'd0 : loader_poly_write_data;
++  assign support_read_enable = memory_select ? zeroize_read_enable : evaluator_support_read_enable && !loading;
++  assign support_write_enable = memory_select ? zeroize_write_enable : loader_support_write_enable && loading;
++  assign support_address = memory_select ? zeroize_address
++                           : (loading ? loader_support_address : evaluator_support_address);
++  assign support_write_data = memory_select ? 39'd0 : loader_support_write_data;
++
+   kgen_sram_64x21 u_poly_sram (
+     .clock       (core_clk),
+-    .read_enable (evaluator_poly_read_enable && !loading),
+-    .write_enable(loader_poly_write_enable && loading),
+-    .address     (loading ? loader_poly_address : evaluator_poly_address),
+-    .write_data  (loader_poly_write_data),
++    .read_enable (poly_read_enable),
++    .write_enable(poly_write_enable),
++    .address     (poly_address),
++    .write_data  (poly_write_data),
+     .read_data   (poly_read_data)
+   );
+ 
+   kgen_sram_2048x39 u_support_sram (
+     .clock       (core_clk),
+-    .read_enable (evaluator_support_read_enable && !loading),
+-    .write_enable(loader_support_write_enable && loading),
+-    .address     (loading ? loader_support_address : evaluator_support_address),
+-    .write_data  (loader_support_write_data),
++    .read_enable (support_read_enable),
++    .write_enable(support_write_enable),
++    .address     (support_address),
++    .write_data  (support_write_data),
+     .read_data   (support_read_data)
+   );
+ 
+@@ -291,19 +331,31 @@
+   assign identity_row = source_column[9:0] - 10'd768;
+   assign identity_data = (source_word == identity_row[9:6]) ? (64'd1 << identity_row[5:0]) : 64'd0;
+ 
++  // The zeroizer's sweep words are fill words of zeros.
++  logic        sweep_valid;
++  logic [3:0]  sweep_word;
++  logic [10:0] sweep_column;
++
+   always_ff @(posedge core_clk) begin
+     if (core_reset) begin
+       bus_valid[0] <= 1'b0;
+     end else begin
+-      bus_valid[0] <= word_valid || source_identity;
++      bus_valid[0] <= word_valid || source_identity || sweep_valid;
+     end
+   end
+ 
+   always_ff @(posedge core_clk) begin
+-    bus_fill[0] <= source_fill;
+-    bus_word[0] <= source_word;
+-    bus_column[0] <= source_column;
+-    bus_data[0] <= source_identity ? identity_data : word_data;
++    if (sweep_valid) begin
++      bus_fill[0] <= 1'b1;
++      bus_word[0] <= sweep_word;
++      bus_column[0] <= sweep_column;
++      bus_data[0] <= 64'd0;
++    end else begin
++      bus_fill[0] <= source_fill;
++      bus_word[0] <= source_word;
++      bus_column[0] <= source_column;
++      bus_data[0] <= source_identity ? identity_data : word_data;
++    end
+   end
+ 
+   for (genvar stage = 1; stage < 4; stage++) begin : gen_bus
+@@ -432,6 +484,32 @@
+     end
+   end
+ 
++  // zeroizer
++  kgen_zeroizer #(
++    .LANES(LANES)
++  ) u_zeroizer (
++    .clock              (core_clk),
++    .reset              (core_reset),
++    .candidate_start    (candidate_start),
++    .candidate_end      (candidate_end),
++    .busy               (zeroize_busy),
++    .memory_select      (memory_select),
++    .memory_write_enable(zeroize_write_enable),
++    .memory_read_enable (zeroize_read_enable),
++    .memory_address     (zeroize_address),
++    .support_read_data  (support_read_data),
++    .poly_read_data     (poly_read_data),
++    .sweep_valid        (sweep_valid),
++    .sweep_word         (sweep_word),
++    .sweep_column       (sweep_column),
++    .check_read         (check_read),
++    .check_address      (check_address),
++    .lane_read_word     (lane_read_word),
++    .zeroized           (zeroized),
++    .zeroize_error      (zeroize_error),
++    .zeroize_checked    (zeroize_checked)
++  );
++
+   // matrix memories, band b of tile t
+   kgen_sram_256x256 u_band0_tile0 (
+     .clock       (core_clk),
+diff -ruN a/rtl/kgen_regs.sv b/rtl/kgen_regs.sv
+--- a/rtl/kgen_regs.sv
++++ b/rtl/kgen_regs.sv
+@@ -38,7 +38,10 @@
+   input  logic [31:0] candidates,
+   input  logic [9:0]  fail_pivot,
+   input  logic [31:0] elim_cycles,
+-  input  logic [31:0] product_cycles
++  input  logic [31:0] product_cycles,
++  input  logic        status_zeroized,
++  input  logic        status_zeroize_error,
++  input  logic        status_zeroize_checked
+ );
+ 
+   // word offsets
+@@ -104,7 +107,7 @@
+   assign write_low_byte = write && (data_held ? held_strobe : s_axil_wstrb[0]);
+ 
+   assign start_asked = write_low_byte && write_index == CTRL && write_data[0];
+-  assign start_refused = busy || core_in_reset;
++  assign start_refused = busy || core_in_reset || !status_zeroized;
+   assign start_accepted = start_asked && !start_refused;
+   assign write_error = write_index > CONFIG || (start_asked && start_refused);
+ 
+@@ -185,7 +188,8 @@
+ 
+   always_comb begin
+     case (read_index)
+-      STATUS:         read_value = {27'd0, core_in_reset, status_format_error, status_retry, status_key_done, busy};
++      STATUS:         read_value = {24'd0, status_zeroize_checked, status_zeroize_error, status_zeroized,
++                                    core_in_reset, status_format_error, status_retry, status_key_done, busy};
+       IRQ_STATUS:     read_value = {29'd0, irq_status};
+       IRQ_ENABLE:     read_value = {29'd0, irq_enable};
+       CANDIDATES:     read_value = candidates;
+diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
+--- a/rtl/kgen_sequencer.sv
++++ b/rtl/kgen_sequencer.sv
+@@ -67,7 +67,13 @@
+   output logic        key_start,
+   output logic        reserve,
+   input  logic        space,
+-  input  logic        key_sent
++  input  logic        key_sent,
++
++  // zeroizer
++  output logic        candidate_start,
++  output logic        candidate_end,
++  input  logic        check_read,
++  input  logic [7:0]  check_address
+ );
+ 
+   localparam int PASS_CYCLES = 3072 / LANES + 12;
+@@ -91,6 +97,7 @@
+   logic start_take;
+ 
+   assign start_take = phase == IDLE && start_request && !start_acknowledge;
++  assign candidate_start = start_take;
+ 
+   always_ff @(posedge clock) begin
+     if (reset) begin
+@@ -223,7 +230,6 @@
+   end
+ 
+   // phases
+-  logic candidate_end;
+   logic [2:0] end_event;
+ 
+   always_ff @(posedge clock) begin
+@@ -311,6 +317,10 @@
+       command_read <= 6'b111000;
+       command_capture <= 1'b0;
+       command_eliminate <= 1'b0;
++    end else if (check_read) begin
++      command_read <= 6'b111111;
++      command_capture <= 1'b1;
++      command_eliminate <= 1'b0;
+     end else begin
+       command_read <= 6'b000000;
+       command_capture <= 1'b0;
+@@ -323,6 +333,8 @@
+       command_address <= pass_index[7:0];
+     end else if (phase == ELIMINATE) begin
+       command_address <= lane_step[8:1];
++    end else if (check_read) begin
++      command_address <= check_address;
+     end else begin
+       command_address <= batch_address;
+     end
+diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
+--- a/rtl/kgen_zeroizer.sv
++++ b/rtl/kgen_zeroizer.sv
+@@ -0,0 +1,165 @@
++// Memory zeroizer.
++// After every candidate and every core reset we write zeros to every address of the support, polynomial and
++// matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error (CHECK). The support and
++// polynomial SRAMs are driven through their pin selects, one address a cycle, and the matrix through the column
++// bus fill path, whose lanes write one tile address a cycle once their write registers hold zeros.
++module kgen_zeroizer #(
++  parameter int LANES = 3
++) (
++  input  logic              clock,
++  input  logic              reset,
++
++  // sequencer
++  input  logic              candidate_start,
++  input  logic              candidate_end,
++  output logic              busy,
++
++  // support and polynomial memories
++  output logic              memory_select,
++  output logic              memory_write_enable,
++  output logic              memory_read_enable,
++  output logic [10:0]       memory_address,
++  input  logic [38:0]       support_read_data,
++  input  logic [20:0]       poly_read_data,
++
++  // column bus source
++  output logic              sweep_valid,
++  output logic [3:0]        sweep_word,
++  output logic [10:0]       sweep_column,
++
++  // matrix read-back through the lanes
++  output logic              check_read,
++  output logic [7:0]        check_address,
++  input  logic [2:0][255:0] lane_read_word [LANES],
++
++  // status
++  output logic              zeroized,
++  output logic              zeroize_error,
++  output logic              zeroize_checked
++);
++
++  localparam logic [11:0] LAST_SWEEP_STEP = 12'd2047;
++  localparam logic [11:0] LAST_CHECK_STEP = 12'd2049;
++  localparam logic [3:0]  LAST_WORD = 4'd11;
++
++  typedef enum logic [1:0] {
++    IDLE,
++    SWEEP,
++    CHECK
++  } state_t;
++
++  state_t      state;
++  logic [11:0] step;
++
++  // State and step. The busy level to the sequencer has a flop of its own, a copy of state != IDLE, so that the
++  // start path does not share the pin selects' fan-out.
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      state <= SWEEP;
++      step <= 12'd0;
++      busy <= 1'b1;
++    end else begin
++      case (state)
++        SWEEP: begin
++          step <= step == LAST_SWEEP_STEP ? 12'd0 : step + 12'd1;
++          busy <= 1'b1;
++          if (step == LAST_SWEEP_STEP) begin
++            state <= CHECK;
++          end
++        end
++        CHECK: begin
++          step <= step + 12'd1;
++          busy <= step != LAST_CHECK_STEP;
++          if (step == LAST_CHECK_STEP) begin
++            state <= IDLE;
++          end
++        end
++        default: begin
++          step <= 12'd0;
++          busy <= candidate_end;
++          state <= candidate_end ? SWEEP : IDLE;
++        end
++      endcase
++    end
++  end
++
++  // support and polynomial pins
++  assign memory_select = state == SWEEP || state == CHECK;
++  assign memory_write_enable = state == SWEEP;
++  assign memory_read_enable = state == CHECK && !step[11];
++  assign memory_address = step[10:0];
++
++  // Matrix sweep words. The stream waits two cycles, so that the last writes of a failed pass have left the lanes'
++  // write registers before the first zero word shifts into them. The first column of each lane goes as all twelve
++  // words to clear its write register, every other column as word 11 alone.
++  logic stream_wait;
++  logic next_full;
++
++  assign stream_wait = step[11:1] == 11'd0;
++  assign sweep_valid = state == SWEEP && !stream_wait && sweep_column[10:9] != 2'b11;
++  assign next_full = sweep_column[7:0] == 8'hff && sweep_column[10:8] < 3'(LANES - 1);
++
++  always_ff @(posedge clock) begin
++    if (reset || state != SWEEP || stream_wait) begin
++      sweep_column <= 11'd0;
++      sweep_word <= 4'd0;
++    end else if (sweep_valid) begin
++      if (sweep_word == LAST_WORD) begin
++        sweep_column <= sweep_column + 11'd1;
++        sweep_word <= next_full ? 4'd0 : LAST_WORD;
++      end else begin
++        sweep_word <= sweep_word + 4'd1;
++      end
++    end
++  end
++
++  // matrix read-back: a read of every tile, with capture, at one address a cycle
++  assign check_read = state == CHECK && step[11:8] == 4'd0;
++  assign check_address = step[7:0];
++
++  // Read-back checks. A support and polynomial read is valid one cycle after it, a matrix read four cycles after
++  // its command, when the lanes' read registers hold it.
++  logic             memory_check;
++  logic             memory_nonzero;
++  logic [3:0]       check_delay;
++  logic [LANES-1:0] lane_nonzero;
++
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      memory_check <= 1'b0;
++      memory_nonzero <= 1'b0;
++      check_delay <= 4'd0;
++      lane_nonzero <= '0;
++    end else begin
++      memory_check <= memory_read_enable;
++      memory_nonzero <= memory_check && (support_read_data != 39'd0 || poly_read_data != 21'd0);
++      check_delay <= {check_delay[2:0], check_read};
++      for (int lane = 0; lane < LANES; lane++) begin
++        lane_nonzero[lane] <= check_delay[3] && lane_read_word[lane] != '0;
++      end
++    end
++  end
++
++  // status
++  always_ff @(posedge clock) begin
++    if (reset) begin
++      zeroized <= 1'b0;
++      zeroize_error <= 1'b0;
++      zeroize_checked <= 1'b0;
++    end else begin
++      if (candidate_start) begin
++        zeroized <= 1'b0;
++        zeroize_checked <= 1'b0;
++      end else begin
++        if (state == SWEEP && step == LAST_SWEEP_STEP) begin
++          zeroized <= 1'b1;
++        end
++        if (state == CHECK && step == LAST_CHECK_STEP) begin
++          zeroize_checked <= 1'b1;
++        end
++      end
++      zeroize_error <= zeroize_error || memory_nonzero || lane_nonzero != '0;
++    end
++  end
++
++endmodule
