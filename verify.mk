@@ -2,6 +2,8 @@
 
 VERIFY_DIR := $(BUILD)/verify
 SIM_OPTIONS := -f tools/fourstate/options.f
+# +zeroize for the ECO's sources and netlists
+FOURSTATE_FLAGS ?=
 export FLOW_HOME
 
 .PHONY: equiv fourstate fourstate-case fourstate-netlist fourstate-netlist-case scan-shift scan-shift-case verify
@@ -36,11 +38,11 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 fourstate: $(SYN_DIR)/kgen.v
 	$(call need_rtl,fourstate)
 	@mkdir -p $(VERIFY_DIR)/fourstate
-	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(RTL_FILES) \
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(FOURSTATE_FLAGS) $(RTL_FILES) \
 	    > $(VERIFY_DIR)/fourstate/rtl.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/rtl.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/rtl.log
 	$(call rvt_copy,$(SYN_DIR)/kgen.v,$(VERIFY_DIR)/fourstate/netlist.v)
-	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(VERIFY_DIR)/fourstate/netlist.v \
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(FOURSTATE_FLAGS) $(VERIFY_DIR)/fourstate/netlist.v \
 	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
 
@@ -52,7 +54,7 @@ FOURSTATE_NETLIST_DIR := $(VERIFY_DIR)/fourstate_netlist
 
 fourstate-netlist: $(FOURSTATE_NETLIST)
 	$(call rvt_copy,$(FOURSTATE_NETLIST),$(FOURSTATE_NETLIST_DIR)/netlist.v)
-	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_NETLIST_DIR)/netlist.v \
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_FLAGS) $(FOURSTATE_NETLIST_DIR)/netlist.v \
 	    > $(FOURSTATE_NETLIST_DIR)/netlist.log 2>&1 || { tail -25 $(FOURSTATE_NETLIST_DIR)/netlist.log; exit 1; }
 	@grep "^fourstate: PASS" $(FOURSTATE_NETLIST_DIR)/netlist.log
 
@@ -61,7 +63,7 @@ fourstate-netlist-case: $(FOURSTATE_NETLIST)
 	$(call rvt_copy,$(FOURSTATE_NETLIST),$(FOURSTATE_NETLIST_DIR)/case_source.v)
 	python3 tests/cases/gen_fourstate_netlist_case.py --netlist $(FOURSTATE_NETLIST_DIR)/case_source.v \
 	    --port irq --output $(FOURSTATE_NETLIST_DIR)/case.v
-	@if $(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_NETLIST_DIR)/case.v \
+	@if $(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f +no_scan_out $(FOURSTATE_FLAGS) $(FOURSTATE_NETLIST_DIR)/case.v \
 	    > $(FOURSTATE_NETLIST_DIR)/case.log 2>&1; then tail -5 $(FOURSTATE_NETLIST_DIR)/case.log; \
 	    echo "fourstate-netlist-case: the four-state run passed an unknown irq" >&2; exit 1; fi
 	@grep -q "^fourstate: FAIL" $(FOURSTATE_NETLIST_DIR)/case.log && grep -q "control output unknown.* irq x" $(FOURSTATE_NETLIST_DIR)/case.log || \

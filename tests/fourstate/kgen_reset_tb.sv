@@ -175,10 +175,20 @@ module kgen_reset_tb;
     response = s_axil_rresp;
   endtask
 
+  // With the zeroization ECO the core sweeps its SRAMs after reset and refuses START until the
+  // read-back has ended, so +zeroize waits for STATUS.ZEROIZE_CHECKED before START and runs longer.
+  localparam int ZEROIZE_CYCLES = 4200;
+  bit zeroize = 0;
+  int run_cycles = CORE_CYCLES;
+
   // watchdog
   initial begin
-    repeat (CORE_CYCLES * 4) @(posedge core_clk);
-    $display("fourstate: ERROR: the sequence did not finish within %0d core cycles", CORE_CYCLES * 4);
+    if ($test$plusargs("zeroize")) begin
+      zeroize = 1;
+      run_cycles = CORE_CYCLES + ZEROIZE_CYCLES;
+    end
+    repeat (run_cycles * 4) @(posedge core_clk);
+    $display("fourstate: ERROR: the sequence did not finish within %0d core cycles", run_cycles * 4);
     $fatal(1);
   end
 
@@ -213,6 +223,15 @@ module kgen_reset_tb;
       complain($sformatf("IRQ_ENABLE write gave response %b", response));
     end
 
+    if (zeroize) begin
+      do begin
+        control_read(8'h04, data, response);
+      end while (data[7] !== 1 && core_edges < ZEROIZE_CYCLES);
+      if (data[7] !== 1 || data[5] !== 1 || data[6] !== 0) begin
+        complain($sformatf("STATUS %h: the sweep after reset did not end clean", data));
+      end
+    end
+
     // START, then a few polynomial beats
     control_write(8'h00, 32'h1, response);
     if (response !== 2'b00) begin
@@ -234,7 +253,7 @@ module kgen_reset_tb;
       complain($sformatf("STATUS read after START gave %h, response %b", data, response));
     end
 
-    wait (core_edges >= CORE_CYCLES);
+    wait (core_edges >= run_cycles);
     if (errors != 0) begin
       $display("fourstate: FAIL, %0d errors", errors);
       $fatal(1);
