@@ -15,17 +15,19 @@ pair facing its lane channel, under the north-east keep-out (red), the support a
 in the west strip and the staging SRAM in the south-west corner. The congestion map of the same run
 is `doc/images/kgen_congestion.png`.
 
-**Status: the frozen design is signed off.** `make signoff` from a clean checkout gave SIGNOFF PASS
-in run signoff-3, with every check of the sign-off command passing in both modes at SS, TT and FF,
-and the project's own checks passing on the final layout. The RTL is frozen (see the specification,
-RTL freeze). The zeroization change, an ECO on this layout, is not built yet, so the job as a whole
-is not done.
+**Status: the frozen design is signed off; the zeroization ECO is not yet.** `make signoff` from a
+clean checkout gave SIGNOFF PASS in run signoff-4, with every check of the sign-off command passing
+in both modes at SS, TT and FF, the outline goal included, and the project's own checks passing on
+the final layout. The RTL is frozen (see the specification, RTL freeze). The zeroization change is
+designed and reviewed, its RTL and testbench are patches in `eco/`, and its layout ECO on the frozen
+database is scripted; it has not passed sign-off, so release 1.0 is not declared.
 
 ## Targets and results
 
-Figures come from the sign-off command in run signoff-3 (a clean build of commit 4c644fa) unless the
-run column names another source. The level is flat, so there is no hierarchy to time across, and no
-partition views or flat top-level timing are made.
+Figures come from the sign-off command in run signoff-4 (a clean build of commit bae7cae) unless the
+run column names another source. That layout is byte-identical to the one of run signoff-3. The
+level is flat, so there is no hierarchy to time across, and no partition views or flat top-level
+timing are made.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,16 +38,17 @@ partition views or flat top-level timing are made.
 | Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM (1.0% elsewhere) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 violations | sign-off drc (279 of 1,394 windows) |
+| DRC | no class beyond a stock block's | 0 violations in every window judged | sign-off drc and its further draws (see below) |
 | Routing, opens and shorts | no marker | 0 | sign-off routing |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | sign-off lvs |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 | Pivot pass | 3,072/LANES + 12 = 1,036 cycles | 1,036 | bench workload |
 | Product batch | 256 cycles | 256 | bench workload |
 | Lanes | 2 to 6, dividing six | 3 | synthesis syn2-lanes3 |
-| Cells | about 48,000 planned, 144,000 synthesized at most | 91,550 synthesized, 111,971 routed without fill and taps | sign-off size, floorplan check |
+| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 routed without fill and taps | sign-off size, floorplan check |
 | Utilization at the floorplan | 53% | 53.0% | floorplan check |
 | Outline | rectangle, width to height 1.2 | 401.112 x 334.26 um | floorplan check |
+| Outline, fixed at RTL freeze | at most 134,076 um2 | 134,075.7 um2 | sign-off goals |
 | SLVT share | at most 25% of cells | 1 of 111,971 cells | floorplan check on the final layout |
 | Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | no cells, no signal or supply shape below M6 | floorplan check on the final layout |
 | Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch, shift simulated on the final netlist | scan-shift |
@@ -57,10 +60,24 @@ partition views or flat top-level timing are made.
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
-of the run's report and its worst path in each mode and corner are in `runs/signoff-3/`, and its
+of the run's report and its worst path in each mode and corner are in `runs/signoff-4/`, and its
 recorded figures in `runs/signoff.csv`. The block's static drop is inside the specification's 3%
 but over the 1.5% that the specification set aside for it at the polynomial SRAM, which leaves the
 top 1.2% there (specification, Power grid).
+
+The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
+`--seed` draws others. Further draws on the frozen layout are recorded in `runs/drc-draws.rst`, with
+the share of the die judged by all draws together (`scripts/drc_windows.py`).
+
+Known and left as it is:
+
+- About 3,900 of the 6,328 hold buffers of the routed layout are no longer needed at the fast
+  corner (5,996 at the slow one), by `make hold-buffers` (`flow/hold_buffers.tcl`). They cost area
+  and leakage only; removing them would mean another routing pass on a signed-off layout.
+- The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
+  share that it aimed for, as above.
+- Three mutants survive the bench, within the sign-off bars; `runs/mutants.rst` gives each one and
+  why no short test reaches it.
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
@@ -102,14 +119,17 @@ design. Other targets:
 | `make place` | floorplan, grid, scan, placement, picture |
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | clock trees, routing, GDS and pictures |
 | `make verify` | equivalence, four-state run, scan shift, and the bad cases of the last two |
-| `make views` | hand-off views: LEF abstract with pins and keep-out, Liberty by corner, SPEF, netlist, SDCs |
+| `make fourstate-netlist` | four-state reset run on the routed netlist, with its bad case (`fourstate-netlist-case`) |
+| `make views` | hand-off views: LEF abstract with pins and an open keep-out, Liberty by corner, SPEF, netlist, stand-alone SDCs by mode and corner |
+| `make abstract-check` | the ECO abstract's pins and SRAM places against the frozen ones, with its bad case (`abstract-check-case`) |
+| `make hold-buffers` | the count of hold buffers that the routed layout no longer needs, by corner |
 | `make clock-report` | the project's own clock-tree figures on the final layout, one corner a session |
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
-| `make signoff` | the full build, the sign-off run, then `verify` (scan shift on the final netlist), `flow-check-final` and `clock-report` |
+| `make signoff` | the full build, the sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers` |
 
 Every stage of the build runs again only when the content of one of its inputs changes: each
 output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
-PASS counts. Items not yet met stand in `signoff/pending`. A whole run takes about 50 minutes with
-`make signoff SIGNOFF_CORES=12`, most of it in the gate-level simulation of 80 runs.
+PASS counts. Items not yet met stand in `signoff/pending`. A whole run takes about 85 minutes with
+`make signoff SIGNOFF_CORES=10`, most of it in the gate-level simulation of 80 runs and the sampled DRC.
