@@ -23,5 +23,5 @@ Together the draws judged 402 of the 1,394 windows, 28.8% of the die, and found 
 that stock blocks keep. The markers of the 14 rules that stock blocks also break (184,710 in seed 1)
 are counted by the command and not judged.
 
-Open: the issue asks for twelve or more seeds. Seeds 2 onwards were still running when this record
-was written, and the rest of the die has not been judged.
+Open: twelve or more draws are planned before hand-off. Seeds 2 onwards were still running when
+this record was written, and the rest of the die has not been judged.
