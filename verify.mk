@@ -6,7 +6,7 @@ SIM_OPTIONS := -f tools/fourstate/options.f
 FOURSTATE_FLAGS ?=
 export FLOW_HOME
 
-.PHONY: equiv fourstate fourstate-case fourstate-netlist fourstate-netlist-case scan-shift scan-shift-case verify
+.PHONY: equiv fourstate fourstate-rtl fourstate-case fourstate-netlist fourstate-netlist-case scan-shift scan-shift-case verify
 
 verify: equiv fourstate fourstate-case scan-shift scan-shift-case
 
@@ -35,16 +35,18 @@ equiv: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	    --budget $(EQUIV_BUDGET) $(RTL_FILES)
 
 # Four-state reset run, on the RTL and on the synthesized netlist
-fourstate: $(SYN_DIR)/kgen.v
+fourstate: fourstate-rtl $(SYN_DIR)/kgen.v
+	$(call rvt_copy,$(SYN_DIR)/kgen.v,$(VERIFY_DIR)/fourstate/netlist.v)
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(FOURSTATE_FLAGS) $(VERIFY_DIR)/fourstate/netlist.v \
+	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
+	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
+
+fourstate-rtl:
 	$(call need_rtl,fourstate)
 	@mkdir -p $(VERIFY_DIR)/fourstate
 	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(FOURSTATE_FLAGS) $(RTL_FILES) \
 	    > $(VERIFY_DIR)/fourstate/rtl.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/rtl.log; exit 1; }
 	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/rtl.log
-	$(call rvt_copy,$(SYN_DIR)/kgen.v,$(VERIFY_DIR)/fourstate/netlist.v)
-	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_reset.f $(FOURSTATE_FLAGS) $(VERIFY_DIR)/fourstate/netlist.v \
-	    > $(VERIFY_DIR)/fourstate/netlist.log 2>&1 || { tail -25 $(VERIFY_DIR)/fourstate/netlist.log; exit 1; }
-	@grep "^fourstate: PASS" $(VERIFY_DIR)/fourstate/netlist.log
 
 # Four-state reset run on a stitched netlist: the routed one in `make signoff`, the placed one in
 # CI. scan_out is left out of the compared outputs, since each chain ends in a datapath flop without
