@@ -65,7 +65,7 @@ bench:
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
 
-.PHONY: model-test ci-function ci-layout
+.PHONY: model-test ci-function ci-eco ci-layout
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -84,7 +84,17 @@ ci-layout:
 	$(MAKE) scan-shift-case
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/4_global_place.def --out $(CI_DIR)/early
 
-ci: model-test ci-function ci-layout
+# The ECO's sources: the patched model's tests, then the lock, design and bench checks of the ECO's
+# configuration, and the four-state reset run on its RTL
+ECO_CONFIG := signoff/kgen_eco.toml
+
+ci-eco: eco-source
+	python3 -m pytest -q tests/test_model_eco.py
+	signoff run $(ECO_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/eco
+	$(MAKE) fourstate-rtl RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
+	    FOURSTATE_FLAGS=+zeroize VERIFY_DIR=$(ECO_DIR)/verify
+
+ci: model-test ci-function ci-eco ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
 # four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
