@@ -22,3 +22,4 @@ pdn-narrow,4c644fa,detail_route,125.5,0,13.0,0,0,,,"trial build in its own folde
 signoff-3,4c644fa,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; polynomial SRAM grid; IR VDD 1.77% and VSS 1.71%"
 outline-frozen,1b7b2ed,finish,,,,,,111971,17673,"floorplan with the frozen die as settings; final DEF and netlist byte-identical to signoff-3's"
 signoff-4,bae7cae,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks, die_area_um2 134075.7 within the outline goal; layout byte-identical to signoff-3"
+eco-bench,442f134,bench,,,,,,,,"ECO configuration: lock, design, bench (12 runs), coverage 100/100, mutants 96.7% and 95%; bench_zeroize_cycles 2052"
