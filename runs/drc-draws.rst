@@ -9,19 +9,28 @@ layout of run signoff-3 (byte-identical to signoff-4's). The reports name no win
 clipped wiring of V2 and above spans the window), and counts the windows that the draws judged
 together. It stops if two layouts of one draw map to one window.
 
-Each draw takes about 95 minutes on three or four cores, since each window runs the whole deck
-(about 75 s a window on one core).
+Each draw takes 90 to 130 minutes on three cores, since each window runs the whole deck (about
+75 s a window on one core), so the draws ran four at a time beside other work, at low priority.
 
-=========================  =========  =================  ==========================
-Draw                       Markers    Windows judged     Not judged by earlier draws
-=========================  =========  =================  ==========================
-signoff-3 and signoff-4    0          279                279
-seed 1                     0          279                123
-=========================  =========  =================  ==========================
+=========================  =========  =================  ==========================  ==============
+Draw                       Markers    Windows judged     Not judged by earlier       Stock markers
+=========================  =========  =================  ==========================  ==============
+signoff-3 and signoff-4    0          279                279                         182,509
+seed 1                     0          279                123                         184,710
+seed 2                     0          279                66                          185,596
+seed 3                     0          279                53                          182,181
+seed 14                    0          279                38                          185,969
+seed 21                    0          279                25                          186,786
+seed 27                    0          279                34                          182,854
+=========================  =========  =================  ==========================  ==============
 
-Together the draws judged 402 of the 1,394 windows, 28.8% of the die, and found no marker in a rule
-that stock blocks keep. The markers of the 14 rules that stock blocks also break (184,710 in seed 1)
-are counted by the command and not judged.
+Together the seven draws judged 618 of the 1,394 windows, 44.3% of the die, and found no marker in
+any rule that stock blocks keep. The markers of the 14 rules that stock blocks also break are
+counted by the command and not judged. The draws overlap far more than independent fifths would
+(seven of those would cover 79%): each new draw added fewer windows, 34 in the last. Of the 321
+windows that lie wholly over an SRAM, 54 were judged, and none of the nine windows inside the
+keep-out, which holds no shape below M6.
 
-Open: twelve or more draws are planned before hand-off. Seeds 2 onwards were still running when
-this record was written, and the rest of the die has not been judged.
+Open: twelve or more draws are planned before hand-off. Six further seeds ran here; seeds 4, 15,
+22 and 28 were stopped unfinished to free the machine, and 776 windows have not been judged. At the
+rate seen, each further draw adds only a few dozen windows.
