@@ -66,8 +66,10 @@ but over the 1.5% that the specification set aside for it at the polynomial SRAM
 top 1.2% there (specification, Power grid).
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
-`--seed` draws others. Further draws on the frozen layout are recorded in `runs/drc-draws.rst`, with
-the share of the die judged by all draws together (`scripts/drc_windows.py`).
+`--seed` draws others. The sign-off run's draw and six further seeds on the frozen layout found no
+marker and judged 618 windows together, 44.3% of the die; the other 776 windows are not judged
+(`runs/drc-draws.rst`, counted by `scripts/drc_windows.py`). Twelve or more draws are planned
+before hand-off.
 
 Known and left as it is:
 
