@@ -98,8 +98,9 @@ ci: model-test ci-function ci-eco ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
 # four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
-# layout targets, the clock report and the count of unneeded hold buffers
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# layout targets, the clock report and the count of unneeded hold buffers. The zeroization ECO
+# follows on the frozen database, with its own sign-off run and the same checks on its layout.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv; --release bars open items.
 SIGNOFF_FLAGS ?=
 
 signoff: all
@@ -107,6 +108,11 @@ signoff: all
 	$(MAKE) verify SCAN_NETLIST=$(BACKEND_DIR)/kgen.v
 	$(MAKE) fourstate-netlist fourstate-netlist-case FOURSTATE_NETLIST=$(BACKEND_DIR)/kgen.v
 	$(MAKE) flow-check-final clock-report hold-buffers
+	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) abstract-check
+	$(MAKE) fourstate-netlist FOURSTATE_NETLIST=$(ECO_BACKEND)/kgen.v FOURSTATE_FLAGS=+zeroize VERIFY_DIR=$(ECO_DIR)/verify
+	python3 scripts/check_floorplan.py --placed $(ECO_BACKEND)/kgen.def --floorplan $(FLOW_DIR)/1_floorplan.def \
+	    --settings flow/settings.tcl
 
 clean-syn:
 	rm -rf $(SYN_DIR)

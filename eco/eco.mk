@@ -25,3 +25,135 @@ $(ECO_SRC)/design.json:
 	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	    design["model"] = prefix + design["model"]; \
 	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
+
+# ECO database
+#
+# The patched RTL is synthesized as the frozen RTL is. The equivalence checker then lists the
+# registers, SRAM pins and ports whose function changed, and their cones are copied from the new
+# netlist into the frozen routed database, which the stages below place, stitch, repair and route.
+ECO_SYN := $(ECO_DIR)/syn
+ECO_DIFF := $(ECO_DIR)/diff
+ECO_BACKEND := $(ECO_DIR)/backend
+ECO_FROZEN ?= $(BACKEND_DIR)
+ECO_FROZEN_NETLIST ?= $(SYN_DIR)/kgen.v
+ECO_THREADS ?= 4
+ECO_DESIGN_FILES = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+    print(" ".join(["-I" + name for name in design.get("inc") or []] + design["files"]))' $(ECO_SRC)/design.json
+
+.PHONY: eco-synth eco-diff eco-import eco-place eco-repair eco-route eco-routed eco-finish eco-gds eco-pictures eco-layout eco-equiv eco-scan-shift eco-signoff
+
+eco-synth: $(ECO_SYN)/kgen.v
+eco-diff: $(ECO_DIFF)/points.txt
+eco-import: $(ECO_BACKEND)/eco_edits.tcl
+eco-place: $(ECO_BACKEND)/eco_1_import.odb
+eco-repair: $(ECO_BACKEND)/eco_2_repair.odb
+eco-route: $(ECO_BACKEND)/eco_3_route.odb
+eco-routed: $(ECO_BACKEND)/eco_4_routed.odb
+eco-finish: $(ECO_BACKEND)/kgen.def
+eco-gds: $(ECO_BACKEND)/kgen.gds
+eco-pictures: $(ECO_BACKEND)/kgen.png $(ECO_BACKEND)/kgen_congestion.png
+eco-layout: eco-finish eco-gds eco-pictures
+
+$(eval $(call inputs_of,$(ECO_SYN)/kgen.v,$(ECO_SRC)/design.json $(ECO_SOURCES) $(filter-out %bench.patch,$(ECO_PATCHES)) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk))
+$(ECO_SYN)/kgen.v:
+	@mkdir -p $(@D)
+	rm -f $@
+	$(SYNTHESIZE) $(ECO_SYN) - $(SYNTH_SDC) $$($(ECO_DESIGN_FILES)) 2>&1 | tee $(ECO_SYN)/synth.log
+	@test -s $@
+
+# Registers pair by name. Cones of the same structure are equal; the checker compares the rest and
+# is run again with the differing points cut until it proves all others equal.
+$(eval $(call inputs_of,$(ECO_DIFF)/points.txt,eco/eco_diff.py eco/netlist.py tools/equiv/eco_points.py $(ECO_FROZEN_NETLIST) $(ECO_SYN)/kgen.v))
+$(ECO_DIFF)/points.txt:
+	rm -rf $(ECO_DIFF)/check
+	mkdir -p $(ECO_DIFF)
+	python3 eco/eco_diff.py --frozen $(ECO_FROZEN_NETLIST) --new $(ECO_SYN)/kgen.v --lef-dir $(FLOW_LEF_DIR) \
+	    --checker "python3 tools/equiv/eco_points.py --threads $(ECO_THREADS)" --work $(ECO_DIFF)/check --output $@.new \
+	    2>&1 | tee $(ECO_DIFF)/diff.log
+	mv $@.new $@
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/eco_edits.tcl,eco/eco_import.py eco/netlist.py $(ECO_SYN)/kgen.v $(ECO_DIFF)/points.txt))
+$(ECO_BACKEND)/eco_edits.tcl:
+	@mkdir -p $(@D)
+	python3 eco/eco_import.py --new $(ECO_SYN)/kgen.v --points $(ECO_DIFF)/points.txt --lef-dir $(FLOW_LEF_DIR) --output $@
+
+# Stages on the routed database, each in a session of its own from the database of the one before
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_BACKEND) FLOW_NETLIST=$(ECO_SYN)/kgen.v FLOW_SDC=$(FLOW_SDC) \
+    FLOW_HOOKS=$(BACKEND_HOOKS) ECO_START=$(ECO_FROZEN)/kgen.odb ECO_EDITS=$(ECO_BACKEND)/eco_edits.tcl
+ECO_COMMON := $(BACKEND_COMMON) $(wildcard $(BACKEND_HOOKS)/eco/*.tcl) flow/eco_settings.tcl
+
+# $(call eco_stage,NAME,SCRIPT,ENVIRONMENT)
+define eco_stage
+	@mkdir -p $(ECO_BACKEND)
+	@test -n "$(PNR)" || { echo "PNR is not set: the tools include gives the place-and-route command" >&2; exit 1; }
+	$(ECO_ENV) $(3) $(PNR) $(2) > $(ECO_BACKEND)/$(1).log 2>&1 || { tail -30 $(ECO_BACKEND)/$(1).log; exit 1; }
+	@grep -E "^(eco:|scan:|route:|finish:|functional setup|hold slack|Design area)" $(ECO_BACKEND)/$(1).log || true
+endef
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/eco_1_import.odb,flow/eco_1_import.tcl flow/eco_scan.tcl $(ECO_BACKEND)/eco_edits.tcl $(ECO_FROZEN)/kgen.def $(FLOW_SDC) $(ECO_COMMON)))
+$(ECO_BACKEND)/eco_1_import.odb:
+	$(call eco_stage,eco_1_import,flow/eco_1_import.tcl)
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/eco_2_repair.odb,flow/eco_2_repair.tcl $(ECO_BACKEND)/eco_1_import.odb $(FLOW_SDC) $(ECO_COMMON)))
+$(ECO_BACKEND)/eco_2_repair.odb:
+	$(call eco_stage,eco_2_repair,flow/eco_2_repair.tcl)
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/eco_3_route.odb,flow/eco_3_route.tcl $(ECO_BACKEND)/eco_2_repair.odb $(FLOW_SDC) $(ECO_COMMON)))
+$(ECO_BACKEND)/eco_3_route.odb:
+	$(call eco_stage,eco_3_route,flow/eco_3_route.tcl)
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/eco_4_routed.odb,flow/eco_4_routed.tcl $(ECO_BACKEND)/eco_3_route.odb $(FLOW_SDC) $(ECO_COMMON)))
+$(ECO_BACKEND)/eco_4_routed.odb:
+	$(call eco_stage,eco_4_routed,flow/eco_4_routed.tcl)
+
+# Final database, DEF and netlist, by the frozen flow's last stage
+$(eval $(call inputs_of,$(ECO_BACKEND)/kgen.def,flow/9_finish.tcl $(ECO_BACKEND)/eco_4_routed.odb $(FLOW_SDC) $(ECO_COMMON)))
+$(ECO_BACKEND)/kgen.def:
+	$(call eco_stage,9_finish,flow/9_finish.tcl,ROUTED_STAGE=eco_4_routed)
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/kgen.gds,flow/gds_merge.py $(ECO_BACKEND)/kgen.def))
+$(ECO_BACKEND)/kgen.gds:
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_BACKEND)/kgen.def --tech $(BACKEND_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(BACKEND_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(FLOW_LEFS)) \
+	    $(foreach vt,R L SL,--gds $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --output $@ > $(ECO_BACKEND)/gds_merge.log 2>&1 || { tail -20 $(ECO_BACKEND)/gds_merge.log; exit 1; }
+	@tail -3 $(ECO_BACKEND)/gds_merge.log
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/kgen.png,$(ECO_BACKEND)/kgen.def flow/picture.tcl))
+$(ECO_BACKEND)/kgen.png:
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BACKEND)/kgen.def PICTURE_PNG=$(ECO_BACKEND)/kgen_full.png PICTURE_RESOLUTION=0.15 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BACKEND)/picture.log 2>&1 || { tail $(ECO_BACKEND)/picture.log; exit 1; }
+	convert $(ECO_BACKEND)/kgen_full.png -resize 25% $@
+	@test -s $@
+
+$(eval $(call inputs_of,$(ECO_BACKEND)/kgen_congestion.png,$(ECO_BACKEND)/kgen.def flow/congestion_picture.tcl $(ECO_COMMON)))
+$(ECO_BACKEND)/kgen_congestion.png:
+	$(ECO_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BACKEND)/kgen.def PICTURE_PNG=$@ PICTURE_RESOLUTION=1.0 \
+	    openroad -no_init -no_splash -exit -threads $(PNR_THREADS) flow/congestion_picture.tcl > $(ECO_BACKEND)/congestion_picture.log 2>&1 \
+	    || { tail $(ECO_BACKEND)/congestion_picture.log; exit 1; }
+	@test -s $@
+
+# Hand-off views of the ECO database, by the rules of the frozen layout's
+ifneq ($(value views_rules),)
+$(eval $(call views_rules,$(ECO_BACKEND)))
+.PHONY: eco-views
+eco-views: $(call view_files,$(ECO_BACKEND))
+eco-layout: eco-views
+endif
+
+# Equivalence of the ECO's final netlist with the patched RTL
+eco-equiv: $(ECO_BACKEND)/kgen.def
+	python3 tools/equiv/equiv.py --netlist $(ECO_BACKEND)/kgen.v --work $(ECO_DIR)/verify/equiv \
+	    --stages $(ECO_SYN)/stages --remove-port scan_out --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) \
+	    $$($(ECO_DESIGN_FILES))
+
+# Scan shift through every chain of the ECO's final netlist
+eco-scan-shift: $(ECO_BACKEND)/kgen.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BACKEND)/kgen.v SCAN_CHAINS=$(ECO_BACKEND)/scan_chains.txt VERIFY_DIR=$(ECO_DIR)/verify
+
+# Sign-off of the ECO database; ECO_SIGNOFF_FLAGS passes --record or --release on
+ECO_SIGNOFF_FLAGS ?=
+
+eco-signoff: eco-layout
+	signoff run signoff/kgen_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
+	$(MAKE) eco-equiv eco-scan-shift

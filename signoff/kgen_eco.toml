@@ -8,9 +8,10 @@ patience = 3
 # ctrl_clk is divided outside from the same root, rising with every second core_clk edge
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# ECO layout outputs; -D layout=FOLDER judges a copy
+# ECO layout outputs, and the frozen routed layout they start from; -D layout=FOLDER judges a copy
 [vars]
 layout = "build/eco/backend"
+frozen = "build/backend"
 
 [files]
 synth = "build/eco/syn/kgen.v"
@@ -84,8 +85,10 @@ reason = "registers are word-aligned (address bits 1:0 are ignored), no writable
 
 # the frozen routed layout that the ECO starts from
 [frozen]
-start = "build/backend/kgen.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "$frozen/kgen.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_zeroizer.*"]
+reason = "the zeroizer's registers are new, and each hangs on a leaf of the frozen core clock tree"
 
 # zeroization bound after every candidate and core reset
 [[goal]]
