@@ -198,3 +198,28 @@ does not use, so the top must budget its own drop to the M9 pins against the blo
 figure (README, targets table) rather than against 3%. That figure is 1.77% at the polynomial SRAM in
 the west strip and at most 1.0% elsewhere, so the top has 1.2% left at the west strip. No check in
 this project holds the sum.
+
+Zeroization ECO
+===============
+
+The ECO version of the block adds zeroization and changes nothing else that the top sees in its
+views. The ports, the outline, every pin's layer, shape and place, the SRAM placement, the keep-out
+and the supply straps are those of the frozen abstract, and ``make abstract-check`` holds the ECO's
+abstract to them. The clocks, port budgets, reset pulses and the hand-off files are the same kind,
+written from the ECO database into its own views folder.
+
+What software and the top see change is in the interface document (STATUS, Zeroization):
+
+* STATUS gains ZEROIZED (bit 5), ZEROIZE_ERROR (bit 6) and ZEROIZE_CHECKED (bit 7).
+* After every candidate and every core reset the block writes zeros to its 20 key-material SRAMs in
+  2,048 core cycles and then reads them back in 2,050 more. A START is refused with SLVERR until
+  ZEROIZED is 1, and one written during the read-back is held until the read-back ends. A host that
+  used to write START as soon as a candidate ended must now wait for ZEROIZED, or for
+  ZEROIZE_CHECKED if it wants the read-back's verdict first. After a core reset the first START is
+  accepted about 2,050 core cycles (2.4 us) after the release at the earliest.
+* The SRAMs keep their contents while ``core_rst_n`` is held low, because the logic that clears them
+  is in reset too. The 2,100-cycle bound is counted from the release. A tamper response that uses
+  the core reset should release it promptly: with a pulse of 53 core cycles or less the bound also
+  holds from the assertion.
+* A frame with a format error ends, and is swept, at its ``tlast`` beat. The DMA must not stall a
+  frame indefinitely, because the SRAMs hold what was loaded until the frame ends.

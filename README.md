@@ -56,7 +56,7 @@ timing are made.
 | Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs pass, synthesized and final netlists | sign-off gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | all and control survivors | 96.7% and 90% killed | sign-off mutants |
-| Zeroization within 2,100 cycles | ECO | not built | |
+| Zeroization within 2,100 cycles | ECO | 2,052 cycles (ECO bench) | run eco-bench, see below |
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
@@ -64,6 +64,26 @@ of the run's report and its worst path in each mode and corner are in `runs/sign
 recorded figures in `runs/signoff.csv`. The block's static drop is inside the specification's 3%
 but over the 1.5% that the specification set aside for it at the polynomial SRAM, which leaves the
 top 1.2% there (specification, Power grid).
+
+### Zeroization ECO
+
+The ECO (`eco/`, `make eco-layout`, run eco-zeroize) copies 1,617 gates of changed cones and 42 new
+scan flops into the frozen routed layout, sweeps 394 dead gates, repairs and routes the change
+incrementally, and keeps the outline, pins and SRAM places (`make abstract-check` passes). Its
+checks have so far run as separate `--only` groups of `signoff run signoff/kgen_eco.toml` on that
+layout, not as one sign-off run, so the ECO is not signed off:
+
+| Target (the specification's) | Limit | ECO, measured | Source |
+|---|---|---|---|
+| Setup at SS (func), hold at FF | slack >= 0 | +124.8 ps, +10.4 ps | sign-off slack (group run) |
+| Clock-pin slew, port skew | 60 ps, 58.8 ps | 48.3 ps, 21.7 ps | sign-off clocks (group run) |
+| Equivalence with the resynthesized RTL, and with the RTL | proved | pass, pass | sign-off equiv, rtl (group run) |
+| Frozen outline, pins, pin order, ports | unchanged | pass; 2,197 cells added, 411 removed, 120 resized, 7,293 nets rerouted | sign-off frozen (group run) |
+| Routing, LVS, grid | pass | pass, pass, pass | sign-off groups |
+| Zeroization bound | 2,100 cycles | 2,052 | bench, run eco-bench |
+| Coverage, mutants | 90%; bars | 100% and 100%; 96.7% and 95% | run eco-bench |
+| Layout targets, four-state on the routed netlist | pass | 51 of 51; pass | project checks |
+| DRC, gate-level runs, IR on the ECO layout | as frozen | not yet judged in a whole run | |
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
 `--seed` draws others. The sign-off run's draw and six further seeds on the frozen layout found no
