@@ -82,7 +82,7 @@ layout, not as one sign-off run, so the ECO is not signed off:
 | Routing, LVS, grid | pass | pass, pass, pass | sign-off groups |
 | Zeroization bound | 2,100 cycles | 2,052 | bench, run eco-bench |
 | Coverage, mutants | 90%; bars | 100% and 100%; 96.7% and 95% | run eco-bench |
-| Layout targets, four-state on the routed netlist | pass | 51 of 51; pass | project checks |
+| Layout targets, four-state on the routed netlist, scan shift | pass | 51 of 51; pass; 16 chains of 1,474 to 1,475 flops | project checks |
 | DRC, gate-level runs, IR on the ECO layout | as frozen | not yet judged in a whole run | |
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
