@@ -20,17 +20,18 @@ seed 1                     0          279                123                    
 seed 2                     0          279                66                          185,596
 seed 3                     0          279                53                          182,181
 seed 14                    0          279                38                          185,969
-seed 21                    0          279                25                          186,786
-seed 27                    0          279                34                          182,854
+seed 15                    0          279                32                          181,694
+seed 21                    0          279                22                          186,786
+seed 22                    0          279                29                          184,389
+seed 27                    0          279                31                          182,854
 =========================  =========  =================  ==========================  ==============
 
-Together the seven draws judged 618 of the 1,394 windows, 44.3% of the die, and found no marker in
+Together the nine draws judged 673 of the 1,394 windows, 48.3% of the die, and found no marker in
 any rule that stock blocks keep. The markers of the 14 rules that stock blocks also break are
 counted by the command and not judged. The draws overlap far more than independent fifths would
-(seven of those would cover 79%): each new draw added fewer windows, 34 in the last. Of the 321
-windows that lie wholly over an SRAM, 54 were judged, and none of the nine windows inside the
-keep-out, which holds no shape below M6.
+(nine of those would cover 87%): each new draw added fewer windows, about 30 in the last ones. None
+of the nine windows inside the keep-out, which holds no shape below M6, was drawn.
 
-Open: twelve or more draws are planned before hand-off. Six further seeds ran here; seeds 4, 15,
-22 and 28 were stopped unfinished to free the machine, and 776 windows have not been judged. At the
+Open: twelve or more draws are planned before hand-off. Eight further seeds ran here; seeds 4 and
+28 were stopped unfinished to free the machine, and 721 windows have not been judged. At the
 rate seen, each further draw adds only a few dozen windows.

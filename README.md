@@ -86,8 +86,8 @@ layout, not as one sign-off run, so the ECO is not signed off:
 | DRC, gate-level runs, IR on the ECO layout | as frozen | not yet judged in a whole run | |
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
-`--seed` draws others. The sign-off run's draw and six further seeds on the frozen layout found no
-marker and judged 618 windows together, 44.3% of the die; the other 776 windows are not judged
+`--seed` draws others. The sign-off run's draw and eight further seeds on the frozen layout found no
+marker and judged 673 windows together, 48.3% of the die; the other 721 windows are not judged
 (`runs/drc-draws.rst`, counted by `scripts/drc_windows.py`). Twelve or more draws are planned
 before hand-off.
 
