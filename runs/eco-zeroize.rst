@@ -87,6 +87,8 @@ Cells placed (without fill, taps)   111,971              113,757
 Cell area                           17,673 um2           17,849 um2
 Wire length                         1,561,678 um         1,637,175 um
 Synthesized cells                   91,550               92,648
+Power (workload, TT)                202.1 mW             200.6 mW
+Static drop, VDD and VSS            1.77 %, 1.71 %       1.77 %, 1.71 %
 ==================================  ===================  ===================
 
 The frozen check counts 2,197 cells added, 411 removed, 120 resized, 59 moved and 7,293 nets
@@ -99,8 +101,23 @@ items (densest matrix-control bin 0.69 against the 0.70 limit), the four-state r
 routed netlist with ``+zeroize``, and the abstract check against the frozen abstract (12 of 12:
 pins, outline, SRAM places, the open keep-out).
 
-Not judged yet on the ECO layout: gate-level runs, power and IR drop, the goals (their run was still
-going when this record was written) and DRC. Coverage and mutants ran on the ECO's sources in run
-eco-bench. The scan shift on the ECO's final netlist passed: 16 chains of 1,474 or 1,475 flops shift their
-pattern intact.
+Power, the static drop, the gate-level runs and DRC were judged last, each in a run of its own::
 
+    PASS  power        4 of 4 items passed, 1741 s
+    PASS  ir           2 of 2 items passed, 3015 s
+    PASS  gatesim      24 of 24 items passed, 1588 s
+    PASS  drc          3 of 3 items passed, 5758 s
+            note: the deck ran on 279 of the die's 1394 windows; --seed draws others
+
+The worst drop is still at the polynomial SRAM (12.4 mV on VDD), as in the frozen layout. The DRC
+run took the default draw of windows only, not the further seeds that the frozen layout had.
+
+The gate-level runs are the bench on the synthesized and the final netlist, from three random
+starts and from all ones, 48 runs each, and all 96 passed. Only the goals were not judged in one
+run, since that group needs the bench's and the placement's figures in the same run. Their figures
+were measured in separate runs and lie within the bounds: the zeroization time of 2,052 cycles
+(run eco-bench, at most 2,100), the pivot pass of 1,036 cycles and the batch of 256 (eco-bench),
+and the die of 134,075.7 um2 (placement, at most 134,076). Coverage and mutants ran on the ECO's
+sources in run eco-bench. The scan shift on the ECO's final netlist passed: 16 chains of 1,474 or
+1,475 flops shift their pattern intact, and the equivalence checker proves that netlist equal to
+the patched RTL in 53 s (``make eco-equiv``).
