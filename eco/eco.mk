@@ -14,9 +14,10 @@ ECO_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/
 eco-source: $(ECO_SRC)/design.json
 
 $(eval $(call inputs_of,$(ECO_SRC)/design.json,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk))
+# The copy is emptied except for its own input stamp, so that an unchanged source is not copied again.
 $(ECO_SRC)/design.json:
-	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	find $(ECO_SRC) -mindepth 1 ! -path $(ECO_SRC)/design.json.inputs -delete
 	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
