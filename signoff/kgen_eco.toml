@@ -94,3 +94,9 @@ reason = "the zeroizer's registers are new, and each hangs on a leaf of the froz
 [[goal]]
 figure = "bench_zeroize_cycles"
 max = 2100
+
+# power over the key alone, as in the frozen workload run: the zeroization cases that the ECO's bench
+# runs after it have far less activity and would dilute the figure
+[power]
+from_ns = "key_start_ns"
+to_ns = "key_end_ns"
