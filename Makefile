@@ -100,7 +100,9 @@ ci: model-test ci-function ci-eco ci-layout
 # four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
 # layout targets, the clock report and the count of unneeded hold buffers. The zeroization ECO
 # follows on the frozen database, with its own sign-off run and the same checks on its layout.
-# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv; --release bars open items.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv; --release bars open items and
+# compares the figures with that record, so the two are never given together: record in a run of its
+# own (for the ECO, 'make eco-signoff ECO_SIGNOFF_FLAGS=--record'), commit the file, then release.
 SIGNOFF_FLAGS ?=
 
 signoff: all

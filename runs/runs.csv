@@ -25,3 +25,4 @@ signoff-4,bae7cae,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a cle
 eco-bench,442f134,bench,,,,,,,,"ECO configuration: lock, design, bench (12 runs), coverage 100/100, mutants 96.7% and 95%; bench_zeroize_cycles 2052"
 drc-draws,20169f3,drc,,,,,0,,,"further drc draws on the frozen layout: seeds 1, 2, 3, 14, 15, 21, 22, 27, no marker; 673 of 1394 windows judged with the base draw"
 eco-zeroize,f78f779,signoff,124.8,0,10.4,1,0,113757,17849,"zeroization ECO on the frozen routed layout: 2197 cells added, 411 removed, 120 resized, 7293 nets rerouted; overflow is one gcell edge over the reduced capacity with free tracks; every group passed in runs of its own (IR 1.77%, gate-level 96 of 96, DRC on the default draw of 279 windows) but goals, whose figures were measured apart"
+eco-record,45a7083,signoff,124.8,0,10.4,,0,113757,17849,"signoff run signoff/kgen_eco.toml --record with lock, design, bench, size, placement, routing, power, timing and goals on the ECO layout: 16 checks passed, goals 4 of 4 (bench_zeroize_cycles 2052), power 202.46 mW over the key alone; 21 figures written to runs/signoff.csv"
