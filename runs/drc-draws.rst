@@ -24,14 +24,35 @@ seed 15                    0          279                32                     
 seed 21                    0          279                22                          186,786
 seed 22                    0          279                29                          184,389
 seed 27                    0          279                31                          182,854
+seed 4                     0          279                26                          184,990
+seed 28                    0          279                21                          184,495
 =========================  =========  =================  ==========================  ==============
 
-Together the nine draws judged 673 of the 1,394 windows, 48.3% of the die, and found no marker in
+Together the eleven draws judged 720 of the 1,394 windows, 51.6% of the die, and found no marker in
 any rule that stock blocks keep. The markers of the 14 rules that stock blocks also break are
 counted by the command and not judged. The draws overlap far more than independent fifths would
-(nine of those would cover 87%): each new draw added fewer windows, about 30 in the last ones. None
-of the nine windows inside the keep-out, which holds no shape below M6, was drawn.
+(eleven of those would cover 91%): each new draw added fewer windows, 21 to 31 in the last ones.
 
-Open: twelve or more draws are planned before hand-off. Eight further seeds ran here; seeds 4 and
-28 were stopped unfinished to free the machine, and 721 windows have not been judged. At the
-rate seen, each further draw adds only a few dozen windows.
+The draws favour windows with logic. With ``--list``, ``scripts/drc_windows.py`` writes the judged
+windows, and ``scripts/drc_window_classes.py`` sorts the die's windows by what they hold:
+
+===========================================  =======  ======  ==============
+Windows                                      Total    Judged  Share judged
+===========================================  =======  ======  ==============
+wholly over an SRAM                          321      90      28.0%
+partly over an SRAM                          376      190     50.5%
+without an SRAM (logic and channels)         688      439     63.8%
+wholly inside the keep-out                   9        1       11.1%
+===========================================  =======  ======  ==============
+
+So of the 674 windows not judged, 249 hold only logic, 186 hold logic beside an SRAM edge, 231 lie
+wholly over an SRAM (where the deck sees the SRAM as its LEF pins and the wiring above it), and 8
+lie in the keep-out.
+
+Seeds 4 and 28 ran in this session, each with ``-j 3`` (93 and 96 minutes); the counts above are
+from ``$PYTHON_EXE scripts/drc_windows.py --list FILE`` on the eleven folders, in the order of the
+table. ``scripts/drc_window_classes.py`` places each listed window against the SRAM outlines of
+the frozen DEF (their LEF sizes) and the 36 x 36 um keep-out, and gives the second table; it stops
+on a line of the list that it cannot read.
+
+Open: 674 windows, 48.4% of the die, have not been judged by the deck.

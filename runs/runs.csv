@@ -1,28 +1,28 @@
 run,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,notes
-syn-lanes3,20a06fa-dirty,synthesis,-85.2,-817.8,,,,120407,16444,"LANES=3 (RTL default); ideal clocks and fanout wires; layout estimate +7 ps; cell area without SRAMs"
-syn-lanes6,20a06fa-dirty,synthesis,-139.8,-1402.6,,,,158571,20813,"LANES=6 in the synthesis call only; ideal clocks and fanout wires; layout estimate +8 ps; cell area without SRAMs"
-syn2-lanes3,9abbede,synthesis,-250.0,-20072.7,,,,91571,14071,"lane rework; ideal clocks and fanout wires; cell area without SRAMs"
-syn2-lanes6,9abbede,synthesis,-134.0,-11372.8,,,,120167,17676,"LANES=6 in the synthesis call only; ideal clocks and fanout wires"
+syn-lanes3,20a06fa-dirty,synthesis,-85.2,-817.8,,,,120407,16444,LANES=3 (RTL default); ideal clocks and fanout wires; layout estimate +7 ps; cell area without SRAMs
+syn-lanes6,20a06fa-dirty,synthesis,-139.8,-1402.6,,,,158571,20813,LANES=6 in the synthesis call only; ideal clocks and fanout wires; layout estimate +8 ps; cell area without SRAMs
+syn2-lanes3,9abbede,synthesis,-250.0,-20072.7,,,,91571,14071,lane rework; ideal clocks and fanout wires; cell area without SRAMs
+syn2-lanes6,9abbede,synthesis,-134.0,-11372.8,,,,120167,17676,LANES=6 in the synthesis call only; ideal clocks and fanout wires
 place-draft,e5f171f-dirty,detail_place,-56.8,-162600,,,,153320,,"draft netlist (120,934 cells); scan_en timed at the core period decided every miss"
 place-1,9abbede,detail_place,111.6,0,,0.0985,,117724,17326,"ideal clocks, placement wires; overflow is global placement density overflow; area is cells after repair"
 cts-draft,e5f171f-dirty,cts,67.8,0,10.0,,,151925,20387,"draft netlist; SRAM clock pins 53-68 ps early by pin latency built as skew; setup repaired with scan_en held low; functional setup, placement wires"
-groute-draft,e5f171f-dirty,global_route,115.5,0,10.9,0,,155243,20788,"draft netlist; reserves 0.1 on M2 and M3 only (0.45..0.15 left 498 edges over)"
-droute-draft,e5f171f-dirty,detail_route,120.1,0,-0.9,0,111,155243,20788,"draft netlist; extracted; all markers at the abutting SRAM tiles"
+groute-draft,e5f171f-dirty,global_route,115.5,0,10.9,0,,155243,20788,draft netlist; reserves 0.1 on M2 and M3 only (0.45..0.15 left 498 edges over)
+droute-draft,e5f171f-dirty,detail_route,120.1,0,-0.9,0,111,155243,20788,draft netlist; extracted; all markers at the abutting SRAM tiles
 cts-1,03ab318-dirty,cts,86.2,0,10.3,,,121304,17726,"netlist of 9abbede; 2,867 hold buffers; functional setup, placement wires"
 groute-1,03ab318-dirty,global_route,103.8,0,10.1,0,,124413,18045,"netlist of 9abbede; 3,084 hold buffers"
-droute-1,03ab318-dirty,detail_route,114.8,0,6.4,0,104,124413,18045,"extracted; ctrl_clk 36 ps after core_clk at SS; markers at the abutting SRAM tiles"
+droute-1,03ab318-dirty,detail_route,114.8,0,6.4,0,104,124413,18045,extracted; ctrl_clk 36 ps after core_clk at SS; markers at the abutting SRAM tiles
 eco-1,03ab318-dirty,routed_eco,114.8,0,13.2,0,104,124664,18065,"extracted; one control delay buffer out, ctrl_clk within 9.6 ps (SS) and 0.8 ps (FF); 252 hold buffers"
 eco-2,3470509,routed_eco,108.3,0,12.6,0,104,124410,18031,"sign-off slack (SS setup, FF hold, extracted); buffer at every port; sign-off routing fails on 16 of the 104 markers, all at the SRAM band joints (4 shorts); electrical, clocks, slack, placement pass"
 place-fp,664e7fb-dirty,detail_place,100.3,0,,0.0982,,117098,17276,"netlist of 9abbede; matrix bands 0.48 um apart, back-to-back tiles 0.122 um apart; overflow is global placement density overflow; area is cells after repair"
-droute-fp,664e7fb-dirty,detail_route,125.4,0,7.0,0,0,123521,17980,"extracted; SRAM joint gaps; no marker left from the router's checker"
+droute-fp,664e7fb-dirty,detail_route,125.4,0,7.0,0,0,123521,17980,extracted; SRAM joint gaps; no marker left from the router's checker
 eco-fp,664e7fb-dirty,routed_eco,125.4,0,13.0,0,0,124095,18026,"extracted; SRAM joint gaps; ctrl_clk 13.4 ps after core_clk (SS), 8.4 ps (FF); 575 hold buffers; sign-off routing 5 of 5 and LVS 7 of 7 passed"
 signoff-1,488f57d,signoff,131.4,0,12.8,0,0,111971,17673,"whole sign-off run on the band-gap layout; every check passed, the verdict failed only on stale pending rows and the unwritten runs/signoff.csv; IR 2.19%, clock-pin slew 38.2 ps; cells and area without fill, taps and SRAMs"
 signoff-2,e3467ee,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; layout identical to signoff-1"
 pdn-narrow,4c644fa,detail_route,125.5,0,13.0,0,0,,,"trial build in its own folder: polynomial SRAM with its own M5 straps every 1.08 um; sign-off ir VDD 1.77% and VSS 1.71% (from 1.92% and 2.19%), routing passed; flow figures after extraction"
 signoff-3,4c644fa,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks; polynomial SRAM grid; IR VDD 1.77% and VSS 1.71%"
-outline-frozen,1b7b2ed,finish,,,,,,111971,17673,"floorplan with the frozen die as settings; final DEF and netlist byte-identical to signoff-3's"
+outline-frozen,1b7b2ed,finish,,,,,,111971,17673,floorplan with the frozen die as settings; final DEF and netlist byte-identical to signoff-3's
 signoff-4,bae7cae,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks, die_area_um2 134075.7 within the outline goal; layout byte-identical to signoff-3"
 eco-bench,442f134,bench,,,,,,,,"ECO configuration: lock, design, bench (12 runs), coverage 100/100, mutants 96.7% and 95%; bench_zeroize_cycles 2052"
-drc-draws,20169f3,drc,,,,,0,,,"further drc draws on the frozen layout: seeds 1, 2, 3, 14, 15, 21, 22, 27, no marker; 673 of 1394 windows judged with the base draw"
+drc-draws,7c4230c,drc,,,,,0,,,"further drc draws on the frozen layout: seeds 1, 2, 3, 14, 15, 21, 22, 27, 4, 28, no marker; 720 of 1394 windows judged with the base draw (51.6%); 28% of the windows wholly over an SRAM judged, 64% of those without one"
 eco-zeroize,f78f779,signoff,124.8,0,10.4,1,0,113757,17849,"zeroization ECO on the frozen routed layout: 2197 cells added, 411 removed, 120 resized, 7293 nets rerouted; overflow is one gcell edge over the reduced capacity with free tracks; every group passed in runs of its own (IR 1.77%, gate-level 96 of 96, DRC on the default draw of 279 windows) but goals, whose figures were measured apart"
 eco-record,45a7083,signoff,124.8,0,10.4,,0,113757,17849,"signoff run signoff/kgen_eco.toml --record with lock, design, bench, size, placement, routing, power, timing and goals on the ECO layout: 16 checks passed, goals 4 of 4 (bench_zeroize_cycles 2052), power 202.46 mW over the key alone; 21 figures written to runs/signoff.csv"

@@ -59,6 +59,8 @@ def window_of(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/ and report.json")
+    parser.add_argument("--list", help="write the judged windows to this file, a 'column row' line each, "
+                        "counted from the die's south-west corner")
     args = parser.parse_args()
 
     judged = set()
@@ -85,6 +87,10 @@ def main():
         print(f"{run}: {drc['status']}, {figures.get('drc_violations', {}).get('value')} violations, "
               f"{len(windows)} windows, {len(new)} not judged before, {len(judged)} so far")
     print(f"judged {len(judged)} of {total} windows ({100.0 * len(judged) / total:.1f}% of the die)")
+    if args.list:
+        with open(args.list, "w") as listing:
+            for column, row in sorted(judged):
+                listing.write(f"{column} {row}\n")
 
 
 if __name__ == "__main__":
