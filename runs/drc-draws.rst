@@ -26,12 +26,14 @@ seed 22                    0          279                29                     
 seed 27                    0          279                31                          182,854
 seed 4                     0          279                26                          184,990
 seed 28                    0          279                21                          184,495
+seed 5                     0          279                19                          184,317
+seed 6                     0          279                15                          186,692
 =========================  =========  =================  ==========================  ==============
 
-Together the eleven draws judged 720 of the 1,394 windows, 51.6% of the die, and found no marker in
+Together the thirteen draws judged 754 of the 1,394 windows, 54.1% of the die, and found no marker in
 any rule that stock blocks keep. The markers of the 14 rules that stock blocks also break are
 counted by the command and not judged. The draws overlap far more than independent fifths would
-(eleven of those would cover 91%): each new draw added fewer windows, 21 to 31 in the last ones.
+(thirteen of those would cover 95%): each new draw added fewer windows, 15 to 31 in the last ones.
 
 The draws favour windows with logic. With ``--list``, ``scripts/drc_windows.py`` writes the judged
 windows, and ``scripts/drc_window_classes.py`` sorts the die's windows by what they hold:
@@ -39,20 +41,23 @@ windows, and ``scripts/drc_window_classes.py`` sorts the die's windows by what t
 ===========================================  =======  ======  ==============
 Windows                                      Total    Judged  Share judged
 ===========================================  =======  ======  ==============
-wholly over an SRAM                          321      90      28.0%
-partly over an SRAM                          376      190     50.5%
-without an SRAM (logic and channels)         688      439     63.8%
-wholly inside the keep-out                   9        1       11.1%
+wholly over an SRAM                          321      102     31.8%
+partly over an SRAM                          376      203     54.0%
+without an SRAM (logic and channels)         688      447     65.0%
+wholly inside the keep-out                   9        2       22.2%
 ===========================================  =======  ======  ==============
 
-So of the 674 windows not judged, 249 hold only logic, 186 hold logic beside an SRAM edge, 231 lie
-wholly over an SRAM (where the deck sees the SRAM as its LEF pins and the wiring above it), and 8
-lie in the keep-out.
+So of the 640 windows not judged, 241 hold only logic, 173 hold logic beside an SRAM edge, 219 lie
+wholly over an SRAM (where the deck sees the SRAM as its LEF pins and the wiring above it), and 7
+lie in the keep-out. The first nine draws had taken none of the keep-out's windows (the same two
+scripts on those nine folders); the last four took two.
 
-Seeds 4 and 28 ran in this session, each with ``-j 3`` (93 and 96 minutes); the counts above are
-from ``$PYTHON_EXE scripts/drc_windows.py --list FILE`` on the eleven folders, in the order of the
-table. ``scripts/drc_window_classes.py`` places each listed window against the SRAM outlines of
+Seeds 4 and 28 ran with ``-j 3`` (93 and 96 minutes), and seeds 5 and 6 with ``-j 2`` beside the
+release run (134 and 135 minutes). The counts above are from ``$PYTHON_EXE scripts/drc_windows.py
+--list FILE`` on the thirteen folders, in the order of the table. ``scripts/drc_window_classes.py`` places each listed window against the SRAM outlines of
 the frozen DEF (their LEF sizes) and the 36 x 36 um keep-out, and gives the second table; it stops
 on a line of the list that it cannot read.
 
-Open: 674 windows, 48.4% of the die, have not been judged by the deck.
+Twelve further seeds have now run, as planned before hand-off, and none found a marker. Open: 640
+windows, 45.9% of the die, have not been judged by the deck, and further seeds add fewer than 20
+windows each.

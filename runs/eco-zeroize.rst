@@ -121,3 +121,11 @@ and the die of 134,075.7 um2 (placement, at most 134,076). Coverage and mutants 
 sources in run eco-bench. The scan shift on the ECO's final netlist passed: 16 chains of 1,474 or
 1,475 flops shift their pattern intact, and the equivalence checker proves that netlist equal to
 the patched RTL in 53 s (``make eco-equiv``).
+
+Later: one whole run
+--------------------
+
+Run release-1 (``runs/release-1.rst``) rebuilt this ECO from a clean clone of commit 7c4230c to a
+byte-identical DEF and netlist and judged it in one whole ``signoff run signoff/kgen_eco.toml
+--release``: SIGNOFF PASS, 30 checks, the goals included (zeroization 2,052 cycles, at most 2,100).
+Its power is counted over the key alone from commit 45a7083 on (202.5 mW against 200.6 mW above).

@@ -23,6 +23,7 @@ signoff-3,4c644fa,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a cle
 outline-frozen,1b7b2ed,finish,,,,,,111971,17673,floorplan with the frozen die as settings; final DEF and netlist byte-identical to signoff-3's
 signoff-4,bae7cae,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff from a clean clone with --record: SIGNOFF PASS, 28 checks, die_area_um2 134075.7 within the outline goal; layout byte-identical to signoff-3"
 eco-bench,442f134,bench,,,,,,,,"ECO configuration: lock, design, bench (12 runs), coverage 100/100, mutants 96.7% and 95%; bench_zeroize_cycles 2052"
-drc-draws,7c4230c,drc,,,,,0,,,"further drc draws on the frozen layout: seeds 1, 2, 3, 14, 15, 21, 22, 27, 4, 28, no marker; 720 of 1394 windows judged with the base draw (51.6%); 28% of the windows wholly over an SRAM judged, 64% of those without one"
+drc-draws,7c4230c,drc,,,,,0,,,"further drc draws on the frozen layout: seeds 1, 2, 3, 14, 15, 21, 22, 27, 4, 28, 5, 6, no marker; 754 of 1394 windows judged with the base draw (54.1%); 32% of the windows wholly over an SRAM judged, 65% of those without one"
 eco-zeroize,f78f779,signoff,124.8,0,10.4,1,0,113757,17849,"zeroization ECO on the frozen routed layout: 2197 cells added, 411 removed, 120 resized, 7293 nets rerouted; overflow is one gcell edge over the reduced capacity with free tracks; every group passed in runs of its own (IR 1.77%, gate-level 96 of 96, DRC on the default draw of 279 windows) but goals, whose figures were measured apart"
 eco-record,45a7083,signoff,124.8,0,10.4,,0,113757,17849,"signoff run signoff/kgen_eco.toml --record with lock, design, bench, size, placement, routing, power, timing and goals on the ECO layout: 16 checks passed, goals 4 of 4 (bench_zeroize_cycles 2052), power 202.46 mW over the key alone; 21 figures written to runs/signoff.csv"
+release-1,7c4230c,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS kgen (29 checks) and kgen_eco (30 checks, ECO 124.8/10.4 ps, 113757 cells, 17849 um2, zeroize 2052 cycles, power 202.5 mW over the key); record 20/20 and 23/23; both layouts byte-identical to signoff-4 and eco-zeroize; 2 h 52 min"
