@@ -5,101 +5,129 @@ for the parameter set m = 12, n = 3,488, t = 64. It takes one candidate (a monic
 degree 64 over GF(2^12) and a permuted support of 3,488 elements) on a 64-bit AXI4-Stream, builds the
 768 x 768 block A of the parity-check matrix beside an identity, reduces it by constant-time
 Gauss-Jordan elimination over GF(2) in 18 single-port SRAMs, and streams the public key T = A^-1 B on
-a second AXI4-Stream. A singular candidate ends with a retry status. Control, status and the
-interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `kgen`, at 850 MHz.
+a second AXI4-Stream. A singular candidate ends with a retry status. After every candidate and every
+core reset, a zeroizer writes zero to all 20 SRAMs that held secrets and reads them back before the
+next start. Control, status and the interrupt are on AXI4-Lite. The block is hardened flat in ASAP7
+as one level, `kgen`, at 850 MHz.
 
-![Routed layout: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_layout.png)
+![Routed layout of release 1.0 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout.png)
 
-The picture is the routed layout of run signoff-3: three lane groups of six matrix tiles, each
-pair facing its lane channel, under the north-east keep-out (red), the support and polynomial SRAMs
-in the west strip and the staging SRAM in the south-west corner. The congestion map of the same run
-is `doc/images/kgen_congestion.png`.
+The picture is the routed layout of the ECO version in run release-1: three lane groups of six matrix
+tiles, each pair facing its lane channel, under the north-east keep-out (red), the support and
+polynomial SRAMs in the west strip and the staging SRAM in the south-west corner. The frozen
+version, the same but for the zeroizer's cells, is `doc/images/kgen_layout.png` (run signoff-3), and
+its congestion map `doc/images/kgen_congestion.png`.
 
-**Status: the frozen design is signed off; the zeroization ECO is not yet.** `make signoff` from a
-clean checkout gave SIGNOFF PASS in run signoff-4, with every check of the sign-off command passing
-in both modes at SS, TT and FF, the outline goal included, and the project's own checks passing on
-the final layout. The RTL is frozen (see the specification, RTL freeze). The zeroization change is
-designed and reviewed, its RTL and testbench are patches in `eco/`, and its layout ECO on the frozen
-database is scripted; it has not passed sign-off, so release 1.0 is not declared.
+**Release 1.0.** `make signoff` from a clean checkout of commit 7c4230c (run release-1) built both
+versions to GDS and hand-off views and gave SIGNOFF PASS with `--release` for both sign-off
+configurations: `kgen`, the frozen design, and `kgen_eco`, the frozen routed database with the
+zeroization ECO. Every check of the sign-off command passed in both modes at SS, TT and FF, and the
+project's own checks passed on both layouts. The ECO version is the one to integrate; the frozen one
+is kept as the ECO's reference. Nothing stands in `signoff/pending`. What is left open (half of the
+die not judged by the sampled DRC, the unneeded hold buffers, the IR share at the polynomial SRAM
+and the others) is listed below under Known and left as it is.
 
 ## Targets and results
 
-Figures come from the sign-off command in run signoff-4 (a clean build of commit bae7cae) unless the
-run column names another source. That layout is byte-identical to the one of run signoff-3. The
-level is flat, so there is no hierarchy to time across, and no partition views or flat top-level
-timing are made.
+Both columns come from the sign-off command in run release-1, a clean build of commit 7c4230c, unless
+a row names another source. The frozen layout is byte-identical to those of runs signoff-3 and
+signoff-4, and the ECO's to that of run eco-zeroize. The level is flat, so there is no hierarchy to
+time across, and no partition views or flat top-level timing are made.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Frozen (`kgen`) | ECO (`kgen_eco`) |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | sign-off slack |
-| Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, all 36 items (func and shift, SS, TT, FF) | sign-off slack |
-| Hold at FF, both modes | slack >= 0 | +12.8 ps | sign-off slack |
-| Clock-pin slew at TT | 60 ps | 38.2 ps | sign-off clocks |
-| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | sign-off clocks |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | sign-off electrical |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM (1.0% elsewhere) | sign-off ir |
-| DRC | no class beyond a stock block's | 0 violations in every window judged | sign-off drc and its further draws (see below) |
-| Routing, opens and shorts | no marker | 0 | sign-off routing |
-| LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | sign-off lvs |
-| Signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| Pivot pass | 3,072/LANES + 12 = 1,036 cycles | 1,036 | bench workload |
-| Product batch | 256 cycles | 256 | bench workload |
-| Lanes | 2 to 6, dividing six | 3 | synthesis syn2-lanes3 |
-| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 routed without fill and taps | sign-off size, floorplan check |
-| Utilization at the floorplan | 53% | 53.0% | floorplan check |
-| Outline | rectangle, width to height 1.2 | 401.112 x 334.26 um | floorplan check |
-| Outline, fixed at RTL freeze | at most 134,076 um2 | 134,075.7 um2 | sign-off goals |
-| SLVT share | at most 25% of cells | 1 of 111,971 cells | floorplan check on the final layout |
-| Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | no cells, no signal or supply shape below M6 | floorplan check on the final layout |
-| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch, shift simulated on the final netlist | scan-shift |
-| Power (workload, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | sign-off power |
-| Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs pass, synthesized and final netlists | sign-off gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | all and control survivors | 96.7% and 90% killed | sign-off mutants |
-| Zeroization within 2,100 cycles | ECO | 2,052 cycles (ECO bench) | run eco-bench, see below |
+| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +124.8 ps |
+| Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
+| Hold at FF, both modes | slack >= 0 | +12.8 ps | +10.4 ps |
+| Clock-pin slew at TT | 60 ps | 38.2 ps | 48.3 ps |
+| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | 21.7 ps |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM | VDD 1.77%, VSS 1.71% |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn |
+| Routing, opens and shorts | no marker | 0 | 0 |
+| LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| Pivot pass | 3,072/LANES + 12 = 1,036 cycles | 1,036 | 1,036 |
+| Product batch | 256 cycles | 256 | 256 |
+| Zeroization, candidate or core reset to ZEROIZED | 2,100 cycles | none (not in the frozen design) | 2,052 |
+| Lanes | 2 to 6, dividing six | 3 | 3 |
+| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 placed without fill and taps | 92,648 synthesized, 113,757 placed |
+| Utilization at the floorplan | 53% | 53.0% (floorplan check) | outline and macros kept |
+| Outline, fixed at RTL freeze | at most 134,076 um2 | 401.112 x 334.26 um = 134,075.7 um2 | 134,075.7 um2 |
+| SLVT share | at most 25% of cells | 1 cell (layout check) | 11 cells (layout check) |
+| Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | kept (layout check) | kept (layout check, abstract check) |
+| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch (scan shift on the final netlist) | 1,474 to 1,475 flops (scan shift on the final netlist) |
+| Power (workload over the key, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.5 mW, 166.1 mW in the SRAMs |
+| Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs | 96 of 96 runs |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 96.7% and 95% caught |
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
-figures rest on the specification's macro currents, so those figures are estimates. Short excerpts
-of the run's report and its worst path in each mode and corner are in `runs/signoff-4/`, and its
-recorded figures in `runs/signoff.csv`. The block's static drop is inside the specification's 3%
-but over the 1.5% that the specification set aside for it at the polynomial SRAM, which leaves the
-top 1.2% there (specification, Power grid).
+figures rest on the specification's macro currents, so those figures are estimates. The ECO's
+power is counted over the key alone (from `key_start_ns` to `key_end_ns`, which its bench prints),
+as the frozen workload run is, since the zeroization cases that its bench runs afterwards have far
+less activity. Short excerpts of each configuration's report and its worst path in each mode and
+corner are in `runs/release-1/`, and the recorded figures in `runs/signoff.csv` (written by runs
+signoff-4 and eco-record; the release compared its figures with them). The static drop is inside
+the specification's 3% but over the 1.5% that the specification set aside for the block at the
+polynomial SRAM, which leaves the top 1.2% there (specification, Power grid).
 
-### Zeroization ECO
+### The zeroization ECO
 
-The ECO (`eco/`, `make eco-layout`, run eco-zeroize) copies 1,617 gates of changed cones and 42 new
-scan flops into the frozen routed layout, sweeps 394 dead gates, repairs and routes the change
-incrementally, and keeps the outline, pins and SRAM places (`make abstract-check` passes). Its
-checks have so far run as separate `--only` groups of `signoff run signoff/kgen_eco.toml` on that
-layout, not as one sign-off run, so the ECO is not signed off:
+The late change of the requirements, zeroization, is an ECO on the frozen routed database
+(specification, Zeroization; `eco/`). Its RTL and testbench are patches that make applies to a copy
+of the frozen sources under the build folder, so that the frozen sources still rebuild the frozen
+database. `make eco-layout` synthesizes the patched RTL, lets the equivalence checker find the 209
+changed registers and SRAM pins, copies their cones (1,617 gates) and 42 new scan flops into the
+frozen routed database, sweeps 394 dead gates, stitches the new flops into the 16 chains, and
+repairs and routes the change incrementally. The sign-off command's frozen check counts 2,197 cells
+added, 411 removed, 120 resized, 59 moved and 7,293 nets rerouted, and holds the ports, pins, pin
+order, outline and clock tree (the 42 new flops, each on a leaf of the frozen core tree, are its
+listed exception). The outline, pins and SRAM places equal the frozen abstract's (`make
+abstract-check`). Runs eco-bench and eco-zeroize record the bench, the layout and its figures before
+and after.
 
-| Target (the specification's) | Limit | ECO, measured | Source |
-|---|---|---|---|
-| Setup at SS (func), hold at FF | slack >= 0 | +124.8 ps, +10.4 ps | sign-off slack (group run) |
-| Clock-pin slew, port skew | 60 ps, 58.8 ps | 48.3 ps, 21.7 ps | sign-off clocks (group run) |
-| Equivalence with the resynthesized RTL, and with the RTL | proved | pass, pass | sign-off equiv, rtl (group run) |
-| Frozen outline, pins, pin order, ports | unchanged | pass; 2,197 cells added, 411 removed, 120 resized, 7,293 nets rerouted | sign-off frozen (group run) |
-| Routing, LVS, grid | pass | pass, pass, pass | sign-off groups |
-| Zeroization bound | 2,100 cycles | 2,052 | bench, run eco-bench |
-| Coverage, mutants | 90%; bars | 100% and 100%; 96.7% and 95% | run eco-bench |
-| Layout targets, four-state on the routed netlist, scan shift | pass | 51 of 51; pass; 16 chains of 1,474 to 1,475 flops | project checks |
-| DRC, gate-level runs, IR on the ECO layout | as frozen | not yet judged in a whole run | |
+For the top owner, the ECO adds three STATUS bits (5 ZEROIZED, 6 ZEROIZE_ERROR, 7
+ZEROIZE_CHECKED), refuses START with SLVERR until the sweep of the last candidate has ended, and
+keeps every port, pin and the keep-out. `doc/integration.rst` gives both versions' views.
 
-The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and
-`--seed` draws others. The sign-off run's draw and eight further seeds on the frozen layout found no
-marker and judged 673 windows together, 48.3% of the die; the other 721 windows are not judged
-(`runs/drc-draws.rst`, counted by `scripts/drc_windows.py`). Twelve or more draws are planned
-before hand-off.
+### DRC sampling
 
-Known and left as it is:
+The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and `--seed`
+draws others. On the frozen layout, the sign-off draw and twelve further seeds found no marker and
+judged 754 windows together, 54.1% of the die; the other 640 windows are not judged
+(`runs/drc-draws.rst`, counted by `scripts/drc_windows.py`). The draws overlap heavily, so the last
+seeds added fewer than 20 windows each, and they favour logic: 65% of the windows without an SRAM
+were judged, 32% of those wholly over one (`scripts/drc_window_classes.py`). The ECO layout was
+judged on the default draw only.
 
-- About 3,900 of the 6,328 hold buffers of the routed layout are no longer needed at the fast
+### Known and left as it is
+
+- The cell count, about 92,000 synthesized and 112,000 placed, is nearly twice the requirements'
+  estimate of 48,000, for the reasons in the specification (Size); the size limit holds.
+- About 3,900 of the 6,328 hold buffers of the frozen routed layout are no longer needed at the fast
   corner (5,996 at the slow one), by `make hold-buffers` (`flow/hold_buffers.tcl`). They cost area
-  and leakage only; removing them would mean another routing pass on a signed-off layout.
+  and leakage only; removing them would mean another routing pass on a signed-off layout. Removing
+  all of them at once leaves -3.4 ps of hold, so the count is somewhat high.
 - The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
   share that it aimed for, as above.
-- Three mutants survive the bench, within the sign-off bars; `runs/mutants.rst` gives each one and
-  why no short test reaches it.
+- Three mutants survive the frozen bench and two the ECO's, within the sign-off bars;
+  `runs/mutants.rst` and `runs/eco-bench.rst` give each one and why no short test reaches it.
+- 46% of the die is not judged by DRC, as above.
+- The rtl check proves all but one of the frozen netlist's 75,916 compare points equal to the RTL;
+  that one (`u_evaluator.support_address[1]`) rests on 20,000 random cycles. The ECO netlist is
+  proved equal to the patched RTL in full.
+- The ECO's bench runs take 49 s in all, over the 40 s at which the sign-off command notes that
+  gate-level runs and mutants grow slow (a note, not a miss).
+- The hand-off SDCs budget the outputs up to 53 ps more pessimistically than the block's own SDC
+  (`doc/integration.rst`), and the hand-off Liberty views are written from a copy of the block's SDC,
+  which needs the installed sign-off command at build time.
+- The ECO's densest matrix-control placement bin is 0.69 against the layout check's 0.70, and one
+  gcell edge of its global route was over the reduced capacity (the detailed router left no
+  marker).
+- A held core reset keeps the SRAMs' contents until its release, and a format error is swept only
+  at the frame's tlast (design review items E1 and E5), as the interface and integration notes
+  state.
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
@@ -116,6 +144,7 @@ Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its 
 | `scripts/` | floorplan and scan checks |
 | `signoff/` | sign-off configuration; `kgen.limits.toml` is the specification's and is never edited here |
 | `doc/` | specification, interface, design review, integration notes |
+| `eco/` | the zeroization ECO: RTL and testbench patches, the make include and the scripts that bring the changed cones into the frozen database |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
@@ -133,7 +162,8 @@ It runs the model's tests, `signoff run signoff/kgen.toml --only lock,design,ben
 the flow through global placement with the floorplan check, equivalence of the placed netlist with
 the RTL, the four-state reset run, the scan shift through all 16 chains, the bad cases that the
 floorplan, four-state and scan-shift checks must reject, and `signoff run --early` on the placed
-design. Other targets:
+design; then, on the ECO's patched sources, the model tests, `signoff run signoff/kgen_eco.toml
+--only lock,design,bench` and the four-state reset run on the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -147,11 +177,18 @@ design. Other targets:
 | `make hold-buffers` | the count of hold buffers that the routed layout no longer needs, by corner |
 | `make clock-report` | the project's own clock-tree figures on the final layout, one corner a session |
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
-| `make signoff` | the full build, the sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers` |
+| `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched sources, their synthesis, and the ECO on the frozen routed database to GDS, pictures and views |
+| `make eco-equiv`, `make eco-scan-shift` | equivalence of the ECO netlist with the patched RTL, and the scan shift on it |
+| `make eco-signoff` | `signoff run signoff/kgen_eco.toml` on the ECO layout (`ECO_SIGNOFF_FLAGS` passes flags) |
+| `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `abstract-check`, the four-state run on its routed netlist and the layout targets on its DEF |
 
 Every stage of the build runs again only when the content of one of its inputs changes: each
 output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
-PASS counts. Items not yet met stand in `signoff/pending`. A whole run takes about 85 minutes with
-`make signoff SIGNOFF_CORES=10`, most of it in the gate-level simulation of 80 runs and the sampled DRC.
+PASS counts. Items not yet met stand in `signoff/pending`, which is empty. `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` from a clean checkout takes about three hours (run
+release-1), most of it in the two sign-off runs' gate-level simulations and sampled DRC. A release
+compares its figures with `runs/signoff.csv`: after a change that moves them, record them first in a
+run of their own (`SIGNOFF_FLAGS=--record`, or `ECO_SIGNOFF_FLAGS=--record` with `make
+eco-signoff`), commit the file, then release.
