@@ -170,7 +170,8 @@ Bit   Name             Description
 KEY_DONE, RETRY and FORMAT_ERROR are set when a candidate ends and cleared when the core takes the
 next start, and by a core reset. At most one of them is 1. ZEROIZED and ZEROIZE_CHECKED are cleared
 when the core takes a start and by a core reset. ZEROIZED is set when the sweep that follows an end or
-a reset has written every address, and ZEROIZE_CHECKED when the read-back after it ends.
+a reset has written every address, or on the second edge after a core reset during which that sweep
+ended, and ZEROIZE_CHECKED when the read-back after it ends.
 ZEROIZE_ERROR is set by a read-back and cleared only by a core reset.
 
 The core takes an accepted START within one core cycle of the edge that writes it, unless the
@@ -254,8 +255,9 @@ Candidate flow
    the end of pass p with RETRY, FAIL_PIVOT = p and one RETRY event, with no output beat.
 5. Product, 1,360 batches of 256 cycles with two key columns each, streamed in order.
 6. The candidate ends with KEY_DONE and one KEY_DONE event when the beat with ``tlast`` is taken.
-7. Zeroization after every end, a write sweep of 2,048 cycles that ends with ZEROIZED = 1, then a
-   read-back of 2,050 cycles. START is refused during the sweep and held during the read-back.
+7. Zeroization after every end and at every core reset, a write sweep of 2,048 cycles that ends
+   with ZEROIZED = 1, then a read-back of 2,050 cycles. START is refused during the sweep and held
+   during the read-back.
 
 Resets
 ======
@@ -281,10 +283,10 @@ Core reset alone
   values, and AXI4-Lite works throughout.
 * CANDIDATES, FAIL_PIVOT, ELIM_CYCLES and PRODUCT_CYCLES read 0 from the reset on.
 * CORE_RESET falls a few cycles after ``core_rst_n`` rises (the synchronizer and one register).
-* The memories keep their contents while the reset is held. When it ends, the core sweeps and reads
-  back its memories as after a candidate, so ZEROIZED reads 0 and START is refused with SLVERR until
-  the sweep ends, 2,049 cycles after the first edge that samples ``core_rst_n`` high. A core reset
-  during a sweep or a read-back starts the sweep again.
+* The core sweeps its memories while the reset is held, and after the release it finishes the
+  sweep if one is pending and reads the memories back (Zeroization gives the edges). ZEROIZED reads
+  0 and START is refused with SLVERR until the sweep has ended. A core reset that meets a sweep
+  carries it on; one that meets a read-back starts a new sweep.
 * ZEROIZE_ERROR and ZEROIZE_CHECKED read 0 from the reset on.
 
 Control reset alone
@@ -296,8 +298,9 @@ Control reset alone
 * A START accepted but not yet taken by the core either starts its candidate or is lost, never both
   and never twice. BUSY after the reset shows which. A START held through the read-back is such a
   START.
-* The zeroizer is in the core domain, so a sweep or a read-back goes on, and ZEROIZED,
-  ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values.
+* The zeroizer is in the core domain, so a sweep, a read-back or the drop of a bad frame goes on,
+  and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values. During a core reset, a control
+  reset makes the core sweep again from its first address at the core's release (Zeroization).
 * An event that happens while the control domain is in reset is held by the core and set in IRQ_STATUS
   after the reset ends. An event whose transfer from the core was under way when the reset came is set
   at most once after the reset.
@@ -311,8 +314,9 @@ When the two resets overlap, each domain does what it does alone, and the core r
 event still held for the control domain. The resets may be released in either order. If the control
 domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused until the core is out of
 reset. If the core leaves first, it sweeps and reads back its memories and then stays idle until a
-START. After both, every register reads its reset value, which is 0 everywhere except CONFIG, until
-the sweep sets STATUS.ZEROIZED.
+START. Because the control reset was seen during the core reset, the sweep after the core's release
+is a whole new one. After both, every register reads its reset value, which is 0 everywhere except
+CONFIG, until the sweep sets STATUS.ZEROIZED.
 
 Requests that meet
 ==================
@@ -328,7 +332,7 @@ Requests that meet
    * - START while CORE_RESET = 1
      - SLVERR, no effect.
    * - START in the cycle a core reset asserts or ends
-     - Judged on CORE_RESET, BUSY and ZEROIZED as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped. When the reset ends, ZEROIZED is 0, so the START answers SLVERR.
+     - Judged on CORE_RESET, BUSY and ZEROIZED as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped. When the reset ends, ZEROIZED is 0 until the sweep has ended, or until edge R + 2 where the sweep ended during the reset, so the START answers SLVERR.
    * - START in the cycle a candidate ends
      - Judged on BUSY and ZEROIZED as a read in that cycle returns them. ZEROIZED is 0 from the take of the candidate until its sweep ends, so the START answers SLVERR and must be repeated once ZEROIZED is 1.
    * - Write and read of one register whose handshakes complete in the same cycle
@@ -344,7 +348,7 @@ Requests that meet
    * - ``m_axis`` sink stalls (``tready`` low)
      - The product phase waits. No beat is lost or repeated.
    * - Format error in mid-frame
-     - The rest of the frame is taken and discarded through ``tlast``, then the candidate ends with FORMAT_ERROR.
+     - The candidate ends with FORMAT_ERROR three edges after the bad beat, and the sweep starts then. The rest of the frame is taken and dropped through ``tlast``, with no time limit (Zeroization).
    * - Event while the control domain is in reset
      - Set in IRQ_STATUS after that reset ends.
    * - Event not yet delivered when a core reset comes
@@ -355,8 +359,12 @@ Requests that meet
      - Judged on ZEROIZED as a read in that cycle returns it.
    * - START while the read-back runs (ZEROIZED = 1, ZEROIZE_CHECKED = 0, BUSY = 0)
      - OKAY, and held. BUSY reads 1 from the write response. The core takes it on edge E + 4,099, and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
-   * - Core reset during a sweep or a read-back
-     - The sweep starts again after the reset, ZEROIZE_ERROR clears and a held START is dropped.
+   * - Core reset during a sweep
+     - The sweep goes on during the reset and after it, ZEROIZE_ERROR clears and a held START is dropped.
+   * - Core reset during a read-back
+     - A new sweep starts on the reset's second edge, ZEROIZE_ERROR clears and a held START is dropped.
+   * - START or a beat while the rest of a bad frame is dropped
+     - The beat is dropped. The START answers SLVERR while ZEROIZED is 0; otherwise it is held and taken after the drop and the read-back have both ended.
    * - Control reset during a sweep or a read-back
      - The sweep or read-back goes on. A held START is lost or taken, and BUSY after the reset shows which.
    * - Nonzero bit found by the read-back
@@ -365,24 +373,45 @@ Requests that meet
 Zeroization
 ===========
 
-After every candidate and every core reset the block writes zeros to every address of its matrix,
+After every candidate and at every core reset the block writes zeros to every address of its matrix,
 support and polynomial SRAMs (the sweep) and then reads every address back (the read-back). The
-specification describes how. At the ports the sweep is seen only through STATUS and the refusal of
-START, and its timing is counted in core clock edges from an edge E, which each kind of end fixes as
-follows. An edge takes a beat when ``tvalid`` and ``tready`` are both high before it.
+specification describes how. At the ports the sweep is seen only through STATUS, the refusal of
+START and, after a format error, the drop of the rest of the frame. Its timing is counted in core
+clock edges. An edge takes a beat when ``tvalid`` and ``tready`` are both high before it.
 
-=================  ==========================================================  ===================
-End                Port event                                                  Edge E
-=================  ==========================================================  ===================
-KEY_DONE           edge A that takes the key beat with ``m_axis_tlast``        A + 2
-FORMAT_ERROR       edge B that takes the frame's beat with ``s_axis_tlast``    B + 3
-RETRY at pivot p   edge B that takes the frame's last beat                     B + 67,666
-                                                                               + 1,036 (p + 1)
-core reset         first edge R that samples ``core_rst_n`` high               R + 1
-=================  ==========================================================  ===================
+Abandonment edges
+-----------------
 
-The RETRY row holds for three lanes, where a pass takes 1,036 cycles. Edge E sets the result bit, so
-a STATUS read whose address handshake falls on edge E + 1 or later returns it. From edge E:
+Each candidate is abandoned on one edge, and every address of the 20 swept SRAMs reads zero within
+2,100 core cycles of it, however long a core reset is held and however long the source stalls.
+
+=================  ==============================================  =========  ==================
+End                Abandonment edge                                Sweep      Every address
+                                                                   starts     zero by
+=================  ==============================================  =========  ==================
+KEY_DONE           E, the edge that sets KEY_DONE, two edges       E          E + 2,048
+                   after the edge that takes the key beat with
+                   ``m_axis_tlast``
+RETRY at pivot p   E, the edge that sets RETRY, B + 67,666 +       E          E + 2,048
+                   1,036 (p + 1) after the edge B that takes the
+                   frame's last beat (three lanes)
+FORMAT_ERROR       B, the edge that takes the first beat that      E = B + 3  B + 2,051
+                   breaks the frame format
+core reset         R0, the first edge that samples ``core_rst_n``  R0 + 2     R0 + 2,051
+                   low
+=================  ==============================================  =========  ==================
+
+A beat breaks the frame format when bits 63:36 are not zero, when it carries ``tlast`` before beat
+1,184, or when beat 1,184 comes without ``tlast``. A core reset abandons the candidate in progress,
+if any; a core reset that meets a sweep or a read-back carries on the sweep that is pending, so it
+does not move the bound of the candidate before it. The last column gives the latest edge for each
+end; R0 + 2,051 holds where a control reset overlaps the core reset, R0 + 2,050 where it does not.
+
+After a key, a retry or a format error
+--------------------------------------
+
+Edge E sets the result bit, so a STATUS read whose address handshake falls on edge E + 1 or later
+returns it. From edge E:
 
 =============  ================================================================================
 Edge           Event
@@ -392,21 +421,62 @@ E + 1          the acknowledge of the start falls, so a read on edge E + 2 or la
 E + 2,048      the sweep ends and ZEROIZED is set, so a read on edge E + 2,049 or later returns 1
 E + 4,098      the read-back ends, ZEROIZE_ERROR has taken every bit read, and ZEROIZE_CHECKED
                is set
-E + 4,099      a START held through the read-back is taken by the core
+E + 4,099      a START held through the read-back is taken by the core, unless the rest of a bad
+               frame is still being dropped
 =============  ================================================================================
 
-ZEROIZED is therefore set 2,050 cycles after a key's last beat, 2,051 cycles after the last beat of a
-frame with a format error, 2,048 cycles after a retry's result bit and 2,049 cycles after a core reset,
-all within the specification's 2,100. START is refused from E to E + 2,048, accepted and held from
-E + 2,049 to E + 4,097, and accepted and taken at once after that. ``s_axis_tready`` stays 0 through
-the sweep and the read-back, unless a START has been taken.
+START is refused from E to E + 2,048, accepted and held from E + 2,049 to E + 4,097, and accepted
+and taken at once after that. ``s_axis_tready`` stays 0 through the sweep and the read-back, unless
+a START has been taken or the rest of a bad frame is being dropped.
 
-The memories keep their contents while a core reset is held, so the bound after a core reset counts
-from its release. Counted from the edge at which the reset abandons the candidate, two edges after the
-first edge that samples ``core_rst_n`` low, it holds for a pulse of at most 53 cycles. A candidate with
-a format error ends when its frame ends, at the beat with ``tlast``, so g and the support words loaded
-so far stay in the SRAMs for as long as the DMA stalls before that beat. The DMA must not stall a frame
-indefinitely.
+Format error. The candidate ends at the bad beat, taken on edge B, with FORMAT_ERROR and one
+FORMAT_ERROR event on edge B + 3. The block then takes every beat up to and including the next beat
+with ``tlast`` and drops it (``s_axis_tready`` high as during a load), with no write to any SRAM and
+no time limit, so a DMA that stalls after the bad beat holds only the beats it has not yet sent.
+While it drops:
+
+* a START answers SLVERR while ZEROIZED is 0, and otherwise OKAY; BUSY then reads 1, and the core
+  takes the START on the edge after both the read-back and the drop have ended;
+* a beat offered before the next ``tlast`` belongs to the bad frame and is dropped, however the DMA
+  meant it; the first beat after that ``tlast`` is the first beat of the next frame and waits with
+  ``s_axis_tready`` low until a START is taken;
+* a core reset ends the drop, and the rest of the bad frame then waits at the port like a next
+  frame;
+* a control reset has no effect on the drop.
+
+Core reset
+----------
+
+The core keeps sweeping while ``core_rst_n`` is held low; the core clock must run. STATUS reads
+CORE_RESET = 1 and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED 0 through the reset, and START answers
+SLVERR. Let R be the first edge that samples ``core_rst_n`` high again.
+
+==================================  ==========================================================
+Case                                After the release
+==================================  ==========================================================
+sweep still pending at R            the sweep goes on; ZEROIZED is set on the edge that takes
+                                    its last write, R0 + 2,050 at the latest; the read-back
+                                    follows (2,050 cycles)
+sweep ended during the reset        no second sweep: the read-back starts and ZEROIZED is set
+(R - R0 >= 2,049 if the reset came  on edge R + 2; ZEROIZE_CHECKED on edge R + 2,052
+outside a sweep)
+control reset asserted at any time  a whole new sweep: ZEROIZED on edge R + 2,050 and
+during the core reset, and          ZEROIZE_CHECKED on edge R + 4,100
+power-up with both pins low
+==================================  ==========================================================
+
+ZEROIZE_ERROR stays 0 until the read-back after the release finds a nonzero bit. In each case a START
+answers SLVERR until ZEROIZED is 1, is held while the read-back runs, and is taken by the core on the
+edge after ZEROIZE_CHECKED is set.
+
+A control reset that overlaps a core reset makes the core start its sweep again from its first
+address at the release. Every address is still zero by R0 + 2,051. When that core reset came in
+mid-sweep, the part of the sweep done before R0 is written again, so that earlier sweep ends no
+later than R0 + 2,051 rather than at its own E + 2,048.
+
+At power-up both pins must be low together, for at least their minimum pulses, as they are for any
+power-up of the block: the core then starts a whole sweep at the release from known pointers,
+whatever its flops held.
 
 In the frozen design, which has no zeroizer, both bits read 0 and ZEROIZED does not take part in the
 refusal of START.

@@ -296,6 +296,12 @@ so that ``m_axis_tdata`` reads 0 while ``m_axis_tvalid`` is low. Every clock gat
 while its domain's reset is asserted (enable = enable OR reset), so that registers behind a gate see
 the reset edges even when the gate was closed or held a random state at power-up.
 
+With the zeroization ECO, the zeroizer, the column bus valid flops and the lanes' tile write
+enables keep working during a core reset, so that the sweep runs while the reset is held (see
+Zeroization). The resets are synchronous, so these registers simply take no reset term, or take the
+zeroizer's words in place of it. The core clock must run during a core reset: the minimum pulse in
+core cycles already assumes it, and the sweep needs it.
+
 The minimum pulse is 16 core cycles on ``core_rst_n`` and 8 control cycles on ``ctrl_rst_n``. The
 tables give what each reset must cover. A pulse of L cycles at the pin gives at least L - 1 cycles of
 synchronized reset, because the pin can change just after an edge.
@@ -548,64 +554,119 @@ M7, and M8 and M9 carry supply only.
 Zeroization
 ===========
 
-After every candidate, whether it ends with a key, a retry or a format error, and after every core
+After every candidate, whether it ends with a key, a retry or a format error, and at every core
 reset, the zeroizer writes zeros to every address of the 18 matrix SRAMs, the support SRAM and the
-polynomial SRAM, and then reads every address back. The requirements ask for every address to read
-zero within 2,100 core cycles of the candidate's end, and for no candidate to start before then.
-STATUS.ZEROIZED (bit 5) reports the end of the writes, STATUS.ZEROIZE_ERROR (bit 6) any nonzero bit
-found by the read-back, and STATUS.ZEROIZE_CHECKED (bit 7) the end of the read-back. What this looks like at the ports, with the edge from which the bound is
-counted for each kind of end, is given in the interface document (Zeroization).
+polynomial SRAM (the sweep), and then reads every address back (the read-back). The requirements ask
+for every address to read zero within 2,100 core cycles after every candidate, aborted ones included,
+and for no candidate to start before then. The bound counts from the edge at which the candidate is
+abandoned: the result-bit edge for a key or a retry, the core edge that takes the beat that shows a
+format error, and the first core edge after ``core_rst_n`` falls. The interface document
+(Zeroization) gives each edge once, with what the ports and STATUS show from it.
+
+STATUS.ZEROIZED (bit 5) reports the end of the sweep, STATUS.ZEROIZE_ERROR (bit 6) any nonzero bit
+found by the read-back, and STATUS.ZEROIZE_CHECKED (bit 7) the end of the read-back.
 
 The change is made as an ECO on the frozen routed database (see RTL freeze). The layout ECO copies
 the fan-in cones of the registers and macro pins whose function changes, so the zeroizer reaches the
 memories only through drive points that exist already, and each of those gets one more select in
-front of a register or a macro pin. The lanes, the tile controls and the 2,304 write-register bits
-are not changed.
+front of a register or a macro pin. The lanes' datapath and the 2,304 write-register bits are not
+changed; the 18 tile write-enable flops take the fill path also during a core reset.
+
+Release 1.0 of the ECO swept only after a core reset had ended and only after a bad frame's ``tlast``
+(review items E1 and E5). Release 1.1 removes both: the sweep runs while a core reset is held, and a
+format error ends the candidate at the bad beat.
 
 Zeroizer
 --------
 
-The zeroizer (``kgen_zeroizer``) is a state machine in the core domain with three states.
+The zeroizer (``kgen_zeroizer``) is a state machine in the core domain with four states.
 
 =====  ===========  ======================================================================
 State  Cycles       Work
 =====  ===========  ======================================================================
 SWEEP  2,048        zeros are written, one support address a cycle, with the polynomial
-                    SRAM and the matrix in parallel
+                    SRAM and the matrix in parallel, until no address is pending
+HELD                the sweep has ended while a core reset is held; nothing is written
 CHECK  2,050        every address is read back, one support address a cycle, and every bit
                     read is ORed into ZEROIZE_ERROR
-IDLE                until the next candidate's end
+IDLE                until the next candidate's end or core reset
 =====  ===========  ======================================================================
 
-The zeroizer enters SWEEP on the edge at which the sequencer ends a candidate, which is the edge that
-sets the result bit (KEY_DONE, RETRY or FORMAT_ERROR). We call it edge E. The sequencer drops its
-acknowledge of the start, and with it STATUS.BUSY, one edge later, as in the frozen design. A core
-reset puts the zeroizer into SWEEP at step 0, whatever it was doing, so the sweep also follows a reset
-in mid-candidate, in mid-sweep or at power-up (review item R4). For a reset, edge E is the last edge
-at which the synchronized reset is seen asserted.
+The addresses still to be written form one interval of the support address space, from a low
+pointer up to a high pointer, and one interval of the matrix's 1,536 columns. A sweep starts with
+both intervals whole. In a cycle with the core reset asserted the sweep writes the top of each
+interval and moves the high pointer down; in any other cycle it writes the bottom and moves the low
+pointer up. Every cycle of SWEEP writes one pending support address, whether or not the core is in
+reset, so a sweep takes 2,048 cycles of SWEEP however the reset comes and goes, and the pending
+interval never has a hole. The sweep ends when the pointers meet.
 
-The SRAMs keep their contents while a core reset is held, because the lanes and the column bus that
-write them are themselves in reset (review item E1). The sweep therefore runs from the release, and
-the bound after a core reset counts from it. Counted from the edge at which the reset abandons the
-candidate, every address is zero L + 2,047 cycles later for a pulse that the pin holds low for L
-edges, so a pulse of 53 cycles or less meets the bound from that edge too. A tamper response must
-release the reset promptly.
+Entry and exit, with the synchronized core reset (``core_reset``), its copy one cycle later, and
+``ctrl_seen``, a flag that is set while the control reset is seen during a core reset (see below):
 
-The sequencer is kept out while the zeroizer is busy (SWEEP or CHECK): the start request from the
-register file is masked in front of the sequencer, so an idle core neither takes nor acknowledges a
-start until the zeroizer is idle. The loader and the evaluator are therefore idle whenever the
-zeroizer drives their memories.
+==================================  ====================================================
+Condition on the edge               Next state
+==================================  ====================================================
+IDLE, the sequencer ends a          SWEEP, both intervals whole (a fresh sweep)
+candidate (edge E)
+IDLE or CHECK with core_reset       SWEEP, a fresh sweep
+SWEEP, the pointers meet            HELD if core_reset, else CHECK and ZEROIZED set
+HELD without core_reset             CHECK and ZEROIZED set (no second sweep)
+first cycle after a core reset      SWEEP, a fresh sweep, if ctrl_seen; otherwise the
+(core_reset low, its copy high)     rules above
+CHECK, step 2,049                   IDLE and ZEROIZE_CHECKED set
+==================================  ====================================================
+
+So a core reset that meets a running sweep does not restart it: the sweep goes on from the top of
+its pending interval, and when the reset ends it goes on from the bottom. A core reset that comes in
+IDLE, in mid-candidate, or in CHECK starts a fresh sweep on its first cycle. A sweep that ends while
+the reset is still held waits in HELD, and the release then starts the read-back at once, since
+nothing can write the SRAMs while the core is in reset: the loader, the evaluator, the sequencer
+and the lanes' elimination path are in reset, and the pin selects give the zeroizer the support and
+polynomial SRAMs in every state but IDLE.
+
+The core clock must run during a core reset, as the reset's minimum pulse in core cycles already
+assumes (see Resets). The zeroizer's state, pointers and stream registers have no reset, and the
+column bus valid flops and the tile write enables take the zeroizer's words during a core reset;
+every other control register is cleared by the reset as before.
+
+Power-up and the control reset. At power-up both pins are low and the flops hold random values, so
+the zeroizer may hold any pointers and any state. A random IDLE or CHECK under the reset starts a
+fresh sweep, but a random SWEEP or HELD would go on with random pointers. The core therefore
+synchronizes ``ctrl_rst_n`` a second time, in its own domain (``kgen_sync``, two flops), and sets
+``ctrl_seen`` in every cycle of a core reset in which that copy is asserted. ``ctrl_seen`` is
+cleared in every cycle without core reset. On the first cycle after a core reset with ``ctrl_seen``
+set, the zeroizer starts a fresh sweep, so after a power-up with both pins low it starts from known
+pointers and the read-back sees a whole sweep. The sweep under the reset wrote from the top, the
+fresh sweep writes from the bottom, so every address that was pending when the core reset came is
+zero once the fresh sweep reaches the lowest address written under the reset: the bound from the
+reset's edge holds for a reset of any length also when the two resets overlap. What this costs is
+stated in the interface document: a control reset that overlaps a core reset that came in mid-sweep
+makes the fresh sweep rewrite what the earlier part of that sweep had written.
+
+The sequencer is kept out while the zeroizer is busy (any state but IDLE) and while the loader drops
+the rest of a frame: the start request from the register file is masked in front of the sequencer,
+so an idle core neither takes nor acknowledges a start until the zeroizer is idle and no frame is
+being dropped. The loader and the evaluator are therefore idle whenever the zeroizer drives their
+memories.
 
 ==================  ======  ==============================================================
 Register            Bits    Use
 ==================  ======  ==============================================================
-state               2       IDLE, SWEEP, CHECK; a core reset sets SWEEP
+state               2       IDLE, SWEEP, CHECK, HELD; no reset
 busy                1       a copy of state != IDLE for the sequencer's start, so that the
                             start path does not share the fan-out of the pin selects
-step                12      support and polynomial address in SWEEP (0..2,047) and CHECK
-                            (0..2,049, the last two for the pipeline)
-sweep column        11      matrix column of the next bus word, tile in bits 10:8
-sweep word          4       word number of the next bus word
+low, top            12, 12  pending support addresses, low up to top - 1
+step                12      read-back step in CHECK (0..2,049, the last two for the
+                            pipeline)
+column low, top     11, 11  pending matrix columns, low up to top - 1
+bus column          11      matrix column of the bus word in flight, tile in bits 10:8
+bus word            4       its word number
+bus valid           1       a bus word is in flight
+lane clear          LANES   each lane's write register is known zero
+stream wait         1       holds the matrix stream one cycle after a fresh sweep starts
+reset copy          1       core_reset one cycle later, for the first cycle after a reset
+control reset sync  2       ``ctrl_rst_n`` synchronized to ``core_clk``
+ctrl_seen           1       the control reset was seen during this core reset
 check delay         4       the matrix read command, delayed to the cycle in which its words
                             stand in the lanes' read registers
 memory check        1       a support and polynomial read in the previous cycle, so their data
@@ -617,11 +678,12 @@ zeroize error       1       STATUS.ZEROIZE_ERROR, sticky until a core reset (rev
 zeroize checked     1       STATUS.ZEROIZE_CHECKED (review item E4)
 ==================  ======  ==============================================================
 
-That is 42 flops with three lanes. ZEROIZED is set on the edge that takes the last support write, and
-ZEROIZE_CHECKED on the edge that ends CHECK. Both are cleared on the edge at which the core takes a
-start, together with the result bits, and by a core reset, so ZEROIZED reads 0 from the start of a
-candidate until its sweep has ended. The zeroize error is set by a nonzero read in CHECK and cleared
-only by a core reset.
+That is 101 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
+a sweep that ends outside a reset, or on the first edge after a reset that leaves HELD. ZEROIZED
+and ZEROIZE_CHECKED are cleared on the edge at which the core takes a start, together with the
+result bits, and by a core reset, in every cycle of it, so ZEROIZED reads 0 from the start of a
+candidate until its sweep has ended, and during a core reset. The zeroize error is set by a nonzero
+read in CHECK and cleared only by a core reset.
 
 Support and polynomial SRAMs
 ----------------------------
@@ -629,24 +691,22 @@ Support and polynomial SRAMs
 The pins of both SRAMs are driven by a select between the loader, during the load, and the evaluator.
 A second select in front of it hands the pins to the zeroizer while the zeroizer is not IDLE.
 
-=============  ===========================  ===========================
-Pin            Support SRAM                 Polynomial SRAM
-=============  ===========================  ===========================
-address        step[10:0]                   step[5:0]
-write enable   SWEEP                        SWEEP
-read enable    CHECK and step < 2,048       CHECK and step < 2,048
-write data     0                            0
-=============  ===========================  ===========================
+=============  ===============================  ===============================
+Pin            Support SRAM                     Polynomial SRAM
+=============  ===============================  ===============================
+address        top - 1 in a reset, else low     the same, bits 5:0
+               (SWEEP); step (CHECK)
+write enable   SWEEP and low != top             SWEEP and low != top
+read enable    CHECK and step < 2,048           CHECK and step < 2,048
+write data     0                                0
+=============  ===============================  ===============================
 
-The polynomial SRAM follows the support SRAM's enables, so each of its 64 addresses is written and
-read 32 times. That costs nothing in time and saves a decode. The enables are decoded from the state
-register, so they are exclusive from any power-up state, as the enables of every memory are. The
-support SRAM needs 2,048 writes and binds the whole schedule. It starts in the first cycle after edge
-E, so of the 52 cycles that the bound leaves above 2,048, at most three are spent between the ports
-and edge E.
-
-While a core reset lasts, the zeroizer holds SWEEP at step 0, so address 0 of both SRAMs is written
-with zeros in every cycle of the reset. This is harmless and keeps the reset out of the pin selects.
+The polynomial SRAM follows the support SRAM's enables, so each of its 64 addresses is written at
+least 31 times by a sweep, and the support interval that is written is two runs of consecutive
+addresses, from 0 up and from 2,047 down, so that the polynomial SRAM's 64 addresses are all written
+once 64 support addresses are. The enables are decoded from the state register, so they are
+exclusive from any power-up state, as the enables of every memory are. The support SRAM needs 2,048
+writes and binds the whole schedule.
 
 Matrix SRAMs through the fill path
 ----------------------------------
@@ -654,16 +714,23 @@ Matrix SRAMs through the fill path
 The column bus source register (stage 0 of the bus) takes a third source beside the identity words
 and the evaluator's words: a word with the fill flag set, zero data, and the zeroizer's column and
 word numbers. The zeroizer's words have priority, although no other source is active while it sweeps.
-A product slice ignores fill words, so the words reach only the lanes, and each lane treats them
-exactly like the fill of a candidate.
+During a core reset the bus's valid flops take the zeroizer's words alone and the other sources are
+ignored. A product slice ignores fill words, so the words reach only the lanes, and each lane treats
+them exactly like the fill of a candidate; its tile write enables take fill writes also during a
+core reset, and its elimination writes are cleared by the reset as before.
 
 A lane assembles fill words in its write register, a band at a time (words 0 to 3 into band 0, 4 to 7
 into band 1, 8 to 11 into band 2), and writes one tile address in all three bands in the cycle after
 word 11. After a candidate the write register still holds the last word it wrote, so the first
-column of each lane is sent as the whole twelve words, which shift zeros into every band. From then
-on the write register stays zero, and every other column is sent as word 11 alone and writes one tile
-address a cycle. The columns go in order from 0 to 1,535, and the first column of tiles 0 to
-LANES - 1 is the one sent in full.
+column that the sweep sends to each lane is sent as the whole twelve words, which shift zeros into
+every band, and the lane's clear flag is set. From then on that lane's columns are sent as word 11
+alone and write one tile address a cycle. A fresh sweep clears the clear flags.
+
+The zeroizer picks the next column when no word is in flight or the word in flight is word 11: from
+the bottom of the pending column interval outside a reset, from the top during one. A column that
+has started is sent to its end, so a full column is never split by a reset edge. Outside resets the
+columns go in order from 0 to 1,535, and the first column of tiles 0 to LANES - 1 is the one sent in
+full.
 
 ==========  ============  ==========  ============
 Words       Columns       Tile        Word numbers
@@ -677,29 +744,48 @@ Words       Columns       Tile        Word numbers
 801..1,568  768..1,535    3, 4, 5     11
 ==========  ============  ==========  ============
 
-The stream is 1,536 + 11 x LANES words, 1,569 with three lanes. Word n leaves the zeroizer in cycle
+The stream is 1,536 + 11 x LANES words, 1,569 with three lanes, for a sweep that no reset meets. A
+reset edge in a sweep can add one full column per lane at the other end, and a fresh sweep at the
+end of a reset with ``ctrl_seen`` starts the stream again; neither stream passes 1,536 + 22 x LANES
+words, 1,602 with three lanes, so the matrix stays well inside the support SRAM's 2,048 cycles.
+Word n of a sweep that no reset meets leaves the zeroizer in cycle
 n + 2 of the sweep, reaches lane l on bus stage 1 + (l mod 3) in cycle n + 4 + (l mod 3), and its tile
 write happens in cycle n + 5 + (l mod 3). The first matrix write is therefore in cycle 16 (tile 0,
 address 0) and the last in cycle 1,575 (tile 5, address 255), well before the support SRAM ends.
 
-The stream is held back two cycles for a rank failure, which leaves the last writes of its pass in
-flight. With three lanes they land in cycles 1 and 3 of the next pass. The sequencer spends cycle 0
-of the next pass in DONE, so these are cycles 0 and 2 of the sweep, and the last update of a write
-register is in cycle 0. Lane 0's first zero shift then takes effect on the edge that ends cycle 4,
-two cycles after the last elimination write, and the first fill write comes in cycle 16. The fill
-and elimination writes therefore never meet in a write register or at a tile address. The same holds
-with two and six lanes, because the last write of a pass always lands in cycle 3 of the next one.
+The stream is held back two cycles after a fresh sweep starts, for a rank failure, which leaves the
+last writes of its pass in flight. With three lanes they land in cycles 1 and 3 of the next pass.
+The sequencer spends cycle 0 of the next pass in DONE, so these are cycles 0 and 2 of the sweep, and
+the last update of a write register is in cycle 0. Lane 0's first zero shift then takes effect on
+the edge that ends cycle 4, two cycles after the last elimination write, and the first fill write
+comes in cycle 16. The fill and elimination writes therefore never meet in a write register or at a
+tile address. The same holds with two and six lanes, because the last write of a pass always lands
+in cycle 3 of the next one. A core reset clears the lanes' elimination stages on its first edge, so
+no elimination write follows it.
 
 The column bus stages and the lanes run on the core clock with no gate. Only the evaluator and the
 product slices sit behind clock gates, so the zeroizer's words pass whatever those gates do.
+
+Format error
+------------
+
+The loader checks each beat one cycle after the edge that takes it. At the first beat that breaks
+the frame format (nonzero bits 63:36, ``tlast`` before the last beat, or no ``tlast`` on it) it
+raises its error at once: the sequencer ends the candidate with FORMAT_ERROR and the zeroizer starts
+a fresh sweep, three edges after the edge B that took the bad beat. The loader then drops every
+beat up to and including the next one with ``tlast``, with ``s_axis_tready`` high as during a load
+and no write to any SRAM, however long the source stalls. While it drops, the sequencer takes no
+start, so a START that the register file accepts in that time is held until both the drop and the
+read-back have ended. A beat after the ``tlast`` is the next frame's, and it waits with
+``s_axis_tready`` low until a START is taken. A core reset ends the drop, as it ends a load.
 
 Read-back
 ---------
 
 CHECK reads every address once and ORs every bit into the zeroize error (review item R6). Without it
 the sweep would be visible at no port, because the next candidate overwrites every address before it
-reads it.
-
+reads it. The read-back runs only outside a core reset, because it reads the matrix through the
+sequencer's command registers, which the reset clears.
 * Support and polynomial SRAMs: address step in cycle step of CHECK. The read data is valid in the
   next cycle, when the memory check flop says so, and its OR is registered as memory nonzero.
 * Matrix SRAMs: the sequencer's lane command registers take a fourth source, a read of all six
@@ -739,16 +825,17 @@ A register named in a row takes its value on the edge that ends that cycle.
 A nonzero word sets the error and CHECK goes on to its end. The error does not stop a start. The
 host reads it in STATUS and can clear it only with a core reset, which sweeps again.
 
+
 Schedule
 --------
 
 Cycle k of the sweep lies between edges E + k and E + k + 1, and a write in cycle k is taken by its
-SRAM on edge E + k + 1.
+SRAM on edge E + k + 1. For a sweep that no reset meets:
 
 ===================  =======================================================================
 Edge or cycle        Event
 ===================  =======================================================================
-edge E               result bit set, core busy falls, zeroizer enters SWEEP at step 0
+edge E               result bit set, core busy falls, zeroizer enters SWEEP, a fresh sweep
 cycles 0..2,047      support address k written in cycle k
 cycles 0..2,047      polynomial address k mod 64 written in cycle k
 cycles 2..1,570      matrix bus words leave the zeroizer
@@ -758,8 +845,37 @@ edge E + 4,098       CHECK ends, ZEROIZE_CHECKED set, zeroizer IDLE
 edge E + 4,099       a start held through CHECK is taken by the core
 ===================  =======================================================================
 
-A whole zeroization takes 4,098 cycles, or about 4.8 us, which adds about 0.5% to a failed candidate
-and 0.3% to a full-rank one.
+For a format error, E = B + 3, so every address is zero on edge B + 2,051.
+
+A core reset. Let R0 be the first core edge that samples ``core_rst_n`` low and R the first that
+samples it high again. The synchronizer asserts ``core_reset`` from edge R0 + 1 to edge R + 1. On
+edge R0 + 2 a zeroizer that was IDLE or in CHECK enters SWEEP with both intervals whole, and it
+writes support address 2,047 in the cycle after, so with the reset held the sweep writes one address
+a cycle from the top down and its last write is taken on edge R0 + 2,050. A zeroizer that was in
+SWEEP writes from the top of its interval from the cycle after edge R0 + 1. When the reset ends
+before the sweep, the writes after edge R + 1 come from the bottom, still one a cycle, so the last
+pending address is written no later than with the reset held: every address is zero on edge
+R0 + 2,050 at the latest, for a reset of any length.
+
+With ``ctrl_seen`` the fresh sweep starts on edge R + 2 from the bottom. The reset's writes took
+addresses 2,047 down to 2,048 - b, with b = R - R0 - 1, and the fresh sweep reaches address
+2,047 - b in cycle R + 2 + 2,047 - b, so every address is zero on edge R0 + 2,051, and ZEROIZED is
+set on edge R + 2,050 when the fresh sweep ends.
+
+===========================  ===============================================================
+Case                         Release and after
+===========================  ===============================================================
+reset ends in mid-sweep      the sweep goes on from the bottom; ZEROIZED on the edge that
+                             takes its last write, by R0 + 2,050; read-back 2,050 cycles
+reset ends after the sweep   HELD; CHECK starts on edge R + 2 with ZEROIZED set, no second
+(held R - R0 >= 2,049)       sweep; ZEROIZE_CHECKED on edge R + 2,052
+control reset seen during    a fresh sweep from edge R + 2; ZEROIZED on edge R + 2,050,
+the core reset, or power-up  ZEROIZE_CHECKED on edge R + 4,100
+===========================  ===============================================================
+
+ZEROIZE_ERROR reads 0 from the reset until the read-back after it finds a nonzero bit. START is
+refused while CORE_RESET or BUSY is 1 or ZEROIZED is 0, held while the read-back runs, and taken by
+the core on the edge after CHECK ends.
 
 Example: sweep after a retry
 ----------------------------

@@ -12,14 +12,15 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 --- a/model/kgen_model.py
 +++ b/model/kgen_model.py
-@@ -272,6 +272,132 @@
+@@ -272,6 +272,276 @@
      return mismatches
  
  
 +# Zeroization, in core clock edges
 +#
-+# Edge E is the edge at which a candidate ends (its result bit is set) or the last edge of a core
-+# reset. Cycle k of the sweep lies between edges E + k and E + k + 1.
++# Cycle c lies between edges c and c + 1, and a register or SRAM write of cycle c is taken on edge
++# c + 1. The abandonment edge of a candidate is the edge that sets its result bit (key, retry), the
++# edge that takes the beat showing a format error, or the first edge that samples core_rst_n low.
 +
 +SUPPORT_WORDS = 2048
 +POLY_WORDS = 64
@@ -27,11 +28,22 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +CHECK_CYCLES = SUPPORT_WORDS + 2
 +ZEROIZE_BOUND = 2100
 +FILL_EDGES = 67666
-+END_OFFSETS = {"key": 2, "format": 3, "reset": 1}
++MATRIX_COLUMNS = TILES * TILE_COLUMNS
++POINTER_RANGE = 2 * SUPPORT_WORDS
++COLUMN_RANGE = 2048
 +MATRIX_READS = TILE_COLUMNS
 +MATRIX_STREAM_DELAY = 2
 +MATRIX_CHECK_DELAY = 5
 +MEMORY_CHECK_DELAY = 2
++
++# from the port edge to the edge that sets the result bit and starts the sweep
++END_OFFSETS = {"key": 2, "format": 3}
++
++# from R0, the first edge that samples core_rst_n low, to the edge on which the synchronized reset
++# is first seen by the zeroizer, and from R, the first that samples it high, to the first cycle
++# without it
++RESET_SEEN = 1
++RELEASE_SEEN = 1
 +
 +
 +def pass_cycles(lanes):
@@ -39,10 +51,10 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +
 +
 +def end_edge(kind, port_edge, pivot=None, lanes=3):
-+    """Edge E for an end seen at the ports.
++    """Edge E that sets the result bit and starts the sweep, for an end seen at the ports.
 +
-+    port_edge is the edge that takes the key's last beat ("key"), the frame's beat with tlast
-+    ("format" and "retry"), or the first edge that samples core_rst_n high ("reset").
++    port_edge is the edge that takes the key's last beat ("key"), the frame's last beat ("retry"),
++    or the beat that shows a format error ("format").
 +    """
 +    if kind == "retry":
 +        if lanes != 3:
@@ -51,14 +63,18 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +    return port_edge + END_OFFSETS[kind]
 +
 +
++def column_lane(column, lanes):
++    return (column // TILE_COLUMNS) % lanes
++
++
 +def matrix_sweep_words(lanes=3):
-+    """(column, word) of each column bus word of the sweep, in the order sent.
++    """(column, word) of each column bus word of a sweep that no reset meets, in the order sent.
 +
 +    The first column of tiles 0 to lanes - 1 goes as all twelve words, which clear the lane's
 +    write register; every other column goes as word 11 alone.
 +    """
 +    words = []
-+    for column in range(TILES * TILE_COLUMNS):
++    for column in range(MATRIX_COLUMNS):
 +        tile, address = divmod(column, TILE_COLUMNS)
 +        first = 0 if address == 0 and tile < lanes else BEATS_PER_COLUMN - 1
 +        words += [(column, word) for word in range(first, BEATS_PER_COLUMN)]
@@ -66,11 +82,11 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +
 +
 +def matrix_sweep(lanes=3, start_words=None, words=None):
-+    """Follow each lane's write register through the sweep.
++    """Follow each lane's write register through a stream of bus words.
 +
 +    Returns {(tile, address): (sweep cycle of the write, band words written)}. start_words gives
-+    the write registers' contents at edge E (three band words a lane), as a candidate leaves them,
-+    and words another stream of bus words than the sweep's own.
++    the write registers' contents at the start (three band words a lane), and words another stream
++    of (column, word) than the sweep's own, one word a cycle from cycle MATRIX_STREAM_DELAY on.
 +    """
 +    registers = [list(start_words[lane]) if start_words else [0, 0, 0] for lane in range(lanes)]
 +    band_mask = (1 << BAND_ROWS) - 1
@@ -88,7 +104,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +
 +
 +def sweep_schedule(lanes=3):
-+    """Sweep cycles of the writes and the edges of the phases, relative to edge E."""
++    """Sweep cycles of the writes and the edges of the phases, relative to edge E, with no reset."""
 +    writes = matrix_sweep(lanes)
 +    return {
 +        "support_writes": (0, SUPPORT_WORDS - 1),
@@ -105,41 +121,169 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +
 +
 +class Zeroizer:
-+    """STATUS.ZEROIZED, STATUS.ZEROIZE_CHECKED and the fate of START, one event at a time, in edge order.
++    """The zeroizer cycle by cycle, with the SRAM writes that it causes.
 +
-+    A STATUS read or a START write on an edge sees the registers as they were before that edge.
++    Call cycle() once a cycle with the levels of that cycle: the synchronized core reset, the
++    control reset as the core's own synchronizer gives it, and the sequencer's end and start of a
++    candidate. The registers may start from any values, as at power-up. The object keeps the edge
++    of the last zero write of every support, polynomial and matrix address (None where an address
++    holds data not yet swept; the first zero write counts), and the edges at which ZEROIZED and ZEROIZE_CHECKED were set.
 +    """
 +
-+    def __init__(self):
-+        self.sweep_edge = None
-+        self.taken_edge = None
++    def __init__(self, lanes=3, state="IDLE", low=0, top=0, column_low=0, column_top=0, clear=None,
++                 dirty=True, reset_copy=False, ctrl_seen=False):
++        self.lanes = lanes
++        self.state = state
++        self.low, self.top = low, top
++        self.column_low, self.column_top = column_low, column_top
++        self.clear = list(clear) if clear else [False] * lanes
++        self.bus = None
++        self.bus_full = False
++        self.wait = False
++        self.reset_copy = reset_copy
++        self.ctrl_seen = ctrl_seen
++        self.step = 0
++        self.zeroized = self.checked = False
++        self.edge = 0
++        self.support = [None] * SUPPORT_WORDS
++        self.poly = [None] * POLY_WORDS
++        self.matrix = {(tile, address): None for tile in range(TILES) for address in range(TILE_COLUMNS)}
++        self.registers_zero = [not dirty] * lanes
++        self.pipeline = []
++        self.zeroized_edges = []
++        self.checked_edges = []
 +
-+    def end(self, edge):
-+        self.sweep_edge = edge
-+        self.taken_edge = None
++    def abandon(self):
++        """A candidate's data has been written: every address holds it until swept again."""
++        self.support = [None] * SUPPORT_WORDS
++        self.poly = [None] * POLY_WORDS
++        self.matrix = dict.fromkeys(self.matrix)
++        self.registers_zero = [False] * self.lanes
 +
-+    def core_reset(self, release_edge):
-+        self.end(release_edge + END_OFFSETS["reset"])
++    def zero_edge(self):
++        """The edge by which every swept address had been written with zeros, or None."""
++        edges = self.support + self.poly + list(self.matrix.values())
++        return None if None in edges else max(edges)
 +
-+    def zeroized(self, edge):
-+        if self.sweep_edge is None or edge <= self.sweep_edge + SWEEP_CYCLES:
-+            return False
-+        return self.taken_edge is None or edge <= self.taken_edge
++    def matrix_pending(self):
++        return self.column_low != self.column_top or self.bus is not None
 +
-+    def checked(self, edge):
-+        if self.sweep_edge is None or edge <= self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES:
-+            return False
-+        return self.taken_edge is None or edge <= self.taken_edge
++    def cycle(self, reset, ctrl_reset=False, candidate_end=False, candidate_start=False):
++        edge = self.edge + 1
++        release = not reset and self.reset_copy
++        sweeping = self.state == "SWEEP"
 +
-+    def busy(self, edge):
-+        return self.sweep_edge is not None and edge <= self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES
++        # support and polynomial writes of this cycle
++        support_write = sweeping and self.low != self.top
++        if support_write:
++            address = (self.top - 1 if reset else self.low) % SUPPORT_WORDS
++            self.support[address] = self.support[address] or edge
++            self.poly[address % POLY_WORDS] = self.poly[address % POLY_WORDS] or edge
++            if reset:
++                self.top = (self.top - 1) % POINTER_RANGE
++            else:
++                self.low = (self.low + 1) % POINTER_RANGE
 +
-+    def start(self, edge):
-+        """A START written on this edge: ("refused", None), ("taken", edge) or ("held", edge)."""
-+        if self.taken_edge is not None or not self.zeroized(edge):
-+            return "refused", None
-+        self.taken_edge = max(edge + 1, self.sweep_edge + SWEEP_CYCLES + CHECK_CYCLES + 1)
-+        return ("held" if self.taken_edge > edge + 1 else "taken"), self.taken_edge
++        # the bus word of this cycle reaches its tile's write a few cycles later
++        if self.bus is not None:
++            column, word = self.bus
++            lane = column_lane(column, self.lanes)
++            if word == 0:
++                self.registers_zero[lane] = False
++            if word == BEATS_PER_COLUMN - 1:
++                if self.bus_full:
++                    self.registers_zero[lane] = True
++                tile, address = divmod(column, TILE_COLUMNS)
++                if tile < TILES:
++                    self.pipeline.append((edge + 3 + lane % 3, (tile, address), self.registers_zero[lane]))
++        landed = [item for item in self.pipeline if item[0] == edge]
++        self.pipeline = [item for item in self.pipeline if item[0] != edge]
++        for write_edge, key, zero in landed:
++            self.matrix[key] = (self.matrix[key] or write_edge) if zero else None
++
++        # next bus word
++        if sweeping and not self.wait and (self.bus is None or self.bus[1] == BEATS_PER_COLUMN - 1):
++            if self.column_low != self.column_top:
++                if reset:
++                    self.column_top = (self.column_top - 1) % COLUMN_RANGE
++                    column = self.column_top
++                else:
++                    column = self.column_low
++                    self.column_low = (self.column_low + 1) % COLUMN_RANGE
++                lane = column_lane(column, self.lanes)
++                self.bus_full = not self.clear[lane]
++                self.clear[lane] = True
++                self.bus = (column, 0 if self.bus_full else BEATS_PER_COLUMN - 1)
++            else:
++                self.bus = None
++        elif self.bus is not None and self.bus[1] != BEATS_PER_COLUMN - 1:
++            self.bus = (self.bus[0], self.bus[1] + 1)
++        self.wait = False
++
++        # state
++        fresh = (release and self.ctrl_seen) or (self.state in ("IDLE", "CHECK") and reset) \
++            or (self.state == "IDLE" and candidate_end)
++        set_zeroized = False
++        if fresh:
++            self.state = "SWEEP"
++            self.low, self.top = 0, SUPPORT_WORDS
++            self.column_low, self.column_top = 0, MATRIX_COLUMNS
++            self.clear = [False] * self.lanes
++            self.bus = None
++            self.wait = True
++        elif sweeping and self.low == self.top and not self.matrix_pending():
++            self.state = "HELD" if reset else "CHECK"
++            set_zeroized = not reset
++            self.step = 0
++        elif self.state == "HELD" and not reset:
++            self.state = "CHECK"
++            set_zeroized = True
++            self.step = 0
++        elif self.state == "CHECK":
++            if self.step == CHECK_CYCLES - 1:
++                self.state = "IDLE"
++                self.checked = True
++                self.checked_edges.append(edge)
++            self.step += 1
++
++        # status
++        if reset or candidate_start or fresh:
++            self.zeroized = False
++        elif set_zeroized:
++            self.zeroized = True
++            self.zeroized_edges.append(edge)
++        if reset or candidate_start:
++            self.checked = False
++
++        self.ctrl_seen = reset and (self.ctrl_seen or ctrl_reset)
++        self.reset_copy = reset
++        self.edge = edge
++
++    def busy(self):
++        return self.state != "IDLE"
++
++    def start_outcome(self):
++        """What a START that the register file judges now becomes: refused, held or taken."""
++        if not self.zeroized:
++            return "refused"
++        return "taken" if self.state == "IDLE" else "held"
++
++
++def run_reset(zeroizer, assert_edge, release_edge, ctrl_edges=(), end_edges=(), until=None):
++    """Drive a core reset whose pin is sampled low from edge R0 = assert_edge to edge R = release_edge.
++
++    The synchronized reset is seen in the cycles from R0 + RESET_SEEN to R + RELEASE_SEEN - 1.
++    ctrl_edges gives (first, last) cycles in which the core's copy of the control reset is asserted,
++    end_edges the cycles in which the sequencer ends a candidate. Runs to edge until.
++    """
++    until = until or release_edge + 2 * SWEEP_CYCLES + CHECK_CYCLES
++    ends = set(end_edges)
++    while zeroizer.edge < until:
++        cycle = zeroizer.edge
++        reset = assert_edge + RESET_SEEN <= cycle < release_edge + RELEASE_SEEN
++        ctrl = any(first <= cycle <= last for first, last in ctrl_edges)
++        zeroizer.cycle(reset, ctrl, cycle in ends)
++    return zeroizer
 +
 +
  # Hex files

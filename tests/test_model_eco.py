@@ -64,12 +64,12 @@ def test_fill_words_follow_the_last_elimination_writes():
         assert first == 16 and last < model.SWEEP_CYCLES
 
 
-# Bound
+# Bound, from the abandonment edge
 
 def test_bound_from_each_end():
-    distances = {kind: model.end_edge(kind, 0) + model.SWEEP_CYCLES for kind in ("key", "format", "reset")}
-    assert distances == {"key": 2050, "format": 2051, "reset": 2049}
-    assert max(distances.values()) <= model.ZEROIZE_BOUND
+    assert model.end_edge("key", 0) == 2
+    assert model.end_edge("format", 0) == 3
+    assert model.end_edge("format", 0) + model.SWEEP_CYCLES == 2051 <= model.ZEROIZE_BOUND
 
 
 def test_retry_end_of_committed_case():
@@ -80,39 +80,112 @@ def test_retry_end_of_committed_case():
         model.end_edge("retry", 0, pivot, lanes=6)
 
 
+def ended(edge=50):
+    """A zeroizer after a candidate whose sequencer ends it in cycle edge, so that E = edge + 1."""
+    zeroizer = model.Zeroizer()
+    zeroizer.abandon()
+    while zeroizer.edge < edge:
+        zeroizer.cycle(False)
+    zeroizer.cycle(False, candidate_end=True)
+    return zeroizer, zeroizer.edge
+
+
+def test_sweep_without_reset():
+    zeroizer, end = ended()
+    while zeroizer.edge < end + 4200:
+        zeroizer.cycle(False)
+    assert zeroizer.zero_edge() == end + 2048
+    assert zeroizer.zeroized_edges == [end + 2048]
+    assert zeroizer.checked_edges == [end + 4098]
+    assert max(edge for edge in zeroizer.matrix.values()) == end + 1576
+
+
+LENGTHS = (16, 17, 100, 1000, 2048, 2049, 2100, 10000)
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_core_reset_outside_a_sweep(length):
+    zeroizer = model.Zeroizer()
+    zeroizer.abandon()
+    model.run_reset(zeroizer, 1000, 1000 + length)
+    assert zeroizer.zero_edge() <= 1000 + 2050
+    release = 1000 + length
+    if length >= 2049:
+        assert zeroizer.zeroized_edges == [release + 2]
+        assert zeroizer.checked_edges == [release + 2052]
+    else:
+        assert zeroizer.zeroized_edges == [1000 + 2050]
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+@pytest.mark.parametrize("offset", (1, 700, 1600, 2040, 2047, 3000))
+def test_core_reset_in_mid_sweep_keeps_the_earlier_bound(length, offset):
+    zeroizer, end = ended()
+    model.run_reset(zeroizer, end + offset, end + offset + length)
+    assert zeroizer.zero_edge() == end + 2048
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_overlapping_control_reset(length):
+    zeroizer = model.Zeroizer()
+    zeroizer.abandon()
+    model.run_reset(zeroizer, 1000, 1000 + length, ctrl_edges=[(1005, 1010)])
+    assert zeroizer.zero_edge() <= 1000 + 2051
+    assert zeroizer.zeroized_edges[-1] == 1000 + length + 2050
+
+
+def test_overlapping_control_reset_in_mid_sweep_rewrites_the_swept_part():
+    zeroizer, end = ended()
+    model.run_reset(zeroizer, end + 1000, end + 1100, ctrl_edges=[(end + 1005, end + 1010)])
+    assert zeroizer.zero_edge() == end + 1000 + 2050
+
+
+def test_power_up_from_random_registers():
+    rng = random.Random(3)
+    for _ in range(200):
+        zeroizer = model.Zeroizer(state=rng.choice(["IDLE", "SWEEP", "CHECK", "HELD"]),
+                                  low=rng.randrange(4096), top=rng.randrange(4096),
+                                  column_low=rng.randrange(2048), column_top=rng.randrange(2048),
+                                  clear=[rng.random() < 0.5 for _ in range(3)],
+                                  reset_copy=rng.random() < 0.5, ctrl_seen=rng.random() < 0.5)
+        zeroizer.step = rng.randrange(4096)
+        model.run_reset(zeroizer, -1, 16, ctrl_edges=[(0, 16)])
+        assert zeroizer.zeroized_edges[0] == 16 + 2050
+        assert zeroizer.zero_edge() <= 16 + 2050
+
+
+class ReleaseOnlyZeroizer(model.Zeroizer):
+    """Release 1.0's zeroizer, which starts again in every cycle of a core reset and so sweeps only after it."""
+
+    def cycle(self, reset, *levels, **events):
+        if reset:
+            self.state = "IDLE"
+        super().cycle(reset, *levels, **events)
+
+
+def test_bound_check_rejects_a_sweep_after_the_release_only():
+    zeroizer = ReleaseOnlyZeroizer()
+    zeroizer.abandon()
+    model.run_reset(zeroizer, 1000, 1500)
+    assert zeroizer.zero_edge() > 1000 + model.ZEROIZE_BOUND
+
+
 # STATUS.ZEROIZED and START
 
 def test_start_refused_held_and_taken():
-    edge = 1000
-    for write, outcome in ((edge, "refused"), (edge + 2048, "refused"), (edge + 2049, "held"),
-                           (edge + 4097, "held"), (edge + 4098, "taken"), (edge + 9000, "taken")):
-        zeroizer = model.Zeroizer()
-        zeroizer.end(edge)
-        assert zeroizer.start(write)[0] == outcome
+    zeroizer, end = ended()
+    outcomes = {}
+    while zeroizer.edge < end + 4200:
+        outcomes.setdefault(zeroizer.start_outcome(), zeroizer.edge)
+        zeroizer.cycle(False)
+    assert outcomes == {"refused": end, "held": end + 2048, "taken": end + 4098}
 
 
-def test_held_start_timeline():
-    zeroizer = model.Zeroizer()
-    zeroizer.end(0)
-    assert not zeroizer.zeroized(2048)
-    assert zeroizer.zeroized(2049)
-    assert zeroizer.start(3000) == ("held", 4099)
-    assert zeroizer.start(3010) == ("refused", None)
-    assert zeroizer.zeroized(4099)
-    assert not zeroizer.checked(4098)
-    assert zeroizer.checked(4099)
-    assert not zeroizer.zeroized(4100)
-    assert not zeroizer.checked(4100)
-    zeroizer.end(900000)
-    assert not zeroizer.zeroized(900001)
-    assert zeroizer.start(900100) == ("refused", None)
-
-
-def test_core_reset_drops_a_held_start():
-    zeroizer = model.Zeroizer()
-    zeroizer.core_reset(0)
-    assert zeroizer.busy(1)
-    assert zeroizer.start(2050) == ("held", 4100)
-    zeroizer.core_reset(3000)
-    assert not zeroizer.zeroized(3100)
-    assert zeroizer.start(3001 + 2049) == ("held", 3001 + 4099)
+def test_core_reset_clears_the_status():
+    zeroizer, end = ended()
+    while zeroizer.edge < end + 3000:
+        zeroizer.cycle(False)
+    assert zeroizer.start_outcome() == "held"
+    model.run_reset(zeroizer, end + 3000, end + 3020, until=end + 3010)
+    assert zeroizer.start_outcome() == "refused"
+    assert not zeroizer.checked
