@@ -8,7 +8,10 @@ a failing case, and the plan was changed as the row says. Rows R1 to R13 come fr
 and Z1 to Z3 from a second reading of the plan. C1 and C2 review two changes that came with the RTL,
 the lane's parity by selects and the cell count. E1 to E12 come from a review of the zeroization
 design (the specification's Zeroization section and the interface document) before its RTL was
-written, by a reviewer who had no part in it.
+written, by a reviewer who had no part in it. F1 to F9 come from the same kind of review of release
+1.1's change to it, the sweep during a held core reset and from a format error's bad beat, before
+that RTL was written; E1 and E5, which release 1.0 left as limitations, have their release 1.1 fix in
+their rows.
 
 Testbench runs are named by their ``+test=`` name (workload, retry, format, backpressure, resets,
 regs), and flow runs by their stage. "The zeroization bench" means the runs that the ECO's testbench
@@ -157,12 +160,14 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
        cycles every address is zero L + 2,049 cycles after the candidate was abandoned, within
        2,100 only for L up to 53. A reset held for 1 ms keeps g, the support and A for that long.
      - high
-     - No change to the design, which would mean clearing the memories through lanes that are held
-       in reset. The bound after a core reset counts from its release, and the interface and
-       integration notes state it, so that a tamper response releases the reset promptly (a pulse
-       of 53 cycles or less also meets the bound from its assertion). Listed as a limitation.
-     - The zeroization bench: a core reset at its minimum length, a longer one, and one in mid-sweep,
-       each timed from its release.
+     - Release 1.0 made no change and listed the case as a limitation. Release 1.1: the zeroizer,
+       the column bus valid flops and the tile write enables work during a core reset, and the sweep
+       writes one pending address a cycle from the top of its interval while the reset is held and
+       from the bottom after it, so every address is zero 2,050 cycles after the first edge that
+       samples the pin low, for a reset of any length.
+     - The zeroization bench: core resets of 16, 100, 2,100 and 10,000 cycles in mid-load,
+       mid-elimination, mid-product and mid-sweep, checked in the SRAM models while the reset is
+       held. The model's tests sweep the reset's length and position.
    * - E2
      - The review counted the last writes of a failed pass in sweep cycles 1 and 3, where lane 0
        starts shifting fill word 0 into its write register while that register still drives the
@@ -195,11 +200,13 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
      - A frame with a format error is swept only after its tlast beat. A DMA that stalls in mid-frame
        after a bad beat keeps g and part of the support in the SRAMs for as long as it stalls.
      - medium
-     - No change: the candidate ends when its frame ends, as review item Z2 set, and the bound
-       counts from there. The interface and integration notes say so, and that the DMA must not
-       stall a frame indefinitely. Listed as a limitation.
-     - The zeroization bench: format errors on a polynomial beat and on a support beat, timed from
-       the tlast beat.
+     - Release 1.0 made no change and listed the case as a limitation. Release 1.1: the loader raises
+       its error at the bad beat, so the candidate ends and the sweep starts three edges after it,
+       and the loader drops the rest of the frame through tlast with no SRAM write, while the
+       sequencer takes no start.
+     - The zeroization bench: format errors in the polynomial and the support part with the source
+       stalled 10,000 cycles after the bad beat, a START and beats during the drop, and the next
+       frame taken whole.
    * - E6
      - The read-back reuses the pivot-read command, which also loads the pivot registers, searches
        and can raise the rank-failure flag, 256 times while the sequencer is idle. The text does not
@@ -249,6 +256,72 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
      - low
      - The interface states that the counter wraps, as the frozen design does.
      - None (documentation).
+   * - F1
+     - In the first draft of the 1.1 plan a control reset seen during a core reset made the core
+       start a fresh sweep from address 0 at the release. A retry ends at E, the sweep has written
+       0..1,000 when both pins go low at E + 1,000 for 16 cycles, and the fresh sweep from E + 1,018
+       writes address 2,031 only on edge E + 3,050, 950 cycles past the bound. The matrix misses it
+       the same way.
+     - high
+     - A restart keeps the pending interval first, in its order, and writes the rest of the circle
+       after it, with a known count of 2,048 writes, so no pending address is delayed and ZEROIZED
+       still follows a whole sweep after a power-up.
+     - The model's tests (control reset overlapping a core reset in mid-sweep, every address zero by
+       E + 2,048) and the zeroization bench's run of both resets in mid-sweep.
+   * - F2
+     - A core reset alone from a random power-up state (HELD, or SWEEP with random pointers) had no
+       stated outcome: ZEROIZED can be set after a partial sweep, and the read-back then sets
+       ZEROIZE_ERROR from the power-up contents.
+     - medium
+     - The interface states the outcome and that a power-up asserts both pins. HELD seen without
+       the reset's copy, which only a power-up gives, starts a fresh sweep.
+     - The zeroization bench's random-start run of both resets. The case of the core reset alone is
+       stated, not tested for a clean verdict.
+   * - F3
+     - The interface's abandonment table numbered the last beat 1,184 where the frame format
+       numbers it 1,185.
+     - medium
+     - Numbered 1,185 as in the frame format.
+     - The format runs (early and missing tlast).
+   * - F4
+     - The bound for a held START (taken within 2,050 cycles of the read-back's end) ignores a drop:
+       a START held during a 10,000-cycle stall after a bad beat is taken only after the tlast.
+     - medium
+     - The interface gives the take as the later of the read-back's end and the drop's end, and the
+       tready rise from the take.
+     - The zeroization bench: a START during the drop, held, and the next frame.
+   * - F5
+     - The interface's Format errors section still ended the candidate after the tlast, so a bench
+       written from it expects BUSY and no event until the frame ends.
+     - medium
+     - It now ends the candidate three edges after the bad beat and drops the rest after that.
+     - The format runs, timed from the bad beat.
+   * - F6
+     - The edge at which tready falls after a tlast was not stated, so a loader built from the text
+       could take the next frame's first beat with the dropped frame.
+     - medium
+     - tready is formed from the registered beat and falls in the cycle after the edge that takes a
+       beat with tlast; stated in both documents.
+     - The format runs and the zeroization bench's next-frame case, whose key is compared.
+   * - F7
+     - The documents did not say that the lanes' tile address flops work during a core reset. Were
+       they reset, every fill write under a held reset would go to address 0.
+     - medium
+     - Stated: those flops have no reset and take the bus column, because the command and
+       elimination flops that select another address are cleared by the reset.
+     - The zeroization bench: every matrix address checked while a 10,000-cycle reset is held.
+   * - F8
+     - The flop count and the cost table were release 1.0's.
+     - low
+     - Recounted from the 1.1 design, and synthesis rerun for the cost table.
+     - The ECO's synthesis run.
+   * - F9
+     - Wording: the HELD case's length condition held only for a fresh sweep, the held START row
+       gave only E + 4,099, a row dropped a held START in a sweep where none can be held, and the
+       frozen design's note named two bits where three read 0.
+     - low
+     - Each corrected in the interface.
+     - None needed (wording).
    * - C1
      - The lane forms b with two 256:1 selects per band, at p mod 256 and q mod 256, in place of an
        AND with a 768-bit mask and a 256-input XOR tree, and only mask unit 0 searches for q. Worked

@@ -87,20 +87,26 @@ not checked, and a well-behaved source sends them as 0.
 after the frame. During the load it follows a fixed pattern: after every polynomial beat it is 0 for
 exactly two cycles, because the polynomial SRAM takes one coefficient a cycle, and during the support
 beats it stays 1. The source may hold ``tvalid`` low for any number of cycles, and a beat is taken in
-a cycle with both ``tvalid`` and ``tready`` high. ``tready`` rises within 200 core cycles of the write
-response of an accepted START, or of the end of the read-back for a START held through it
-(see Zeroization).
+a cycle with both ``tvalid`` and ``tready`` high. ``tready`` rises within 200 core cycles of the core's take
+of an accepted START, which follows its write response within one core cycle, or comes after the
+read-back and the drop of a bad frame for a START held through them (see Zeroization). While a bad
+frame is dropped, ``tready`` is high for that frame's beats, which are not loaded.
 
 Format errors
 -------------
 
 A frame has a format error when a beat has any of bits 63:36 set, when ``tlast`` comes before beat
-1,185, or when beat 1,185 has no ``tlast``. The loader then keeps ``tready`` in its usual pattern and
-discards every beat up to and including the next beat with ``tlast``. A beat with ``tlast`` ends the
-frame even when it is itself the erroneous beat, and a frame with no ``tlast`` on beat 1,185 is
-discarded from beat 1,186 on until a beat with ``tlast`` arrives. The candidate then ends with
-FORMAT_ERROR, BUSY clears and one FORMAT_ERROR event is set. The next frame needs a new START. A format
-error never produces an output beat.
+1,185, or when beat 1,185 has no ``tlast``. The first such beat is the bad beat. Three edges after
+the edge that takes it, the candidate ends with FORMAT_ERROR and one FORMAT_ERROR event, and BUSY
+clears one edge later. The loader goes on taking beats in the pattern of the part of the frame they
+fall in (polynomial beats with two idle cycles after each, support beats and any beats after beat
+1,185 back to back) and drops every beat up to and including the next beat with ``tlast``. A beat
+with ``tlast`` ends the frame even when it is itself the bad beat. The next frame needs a new START.
+A format error never produces an output beat.
+
+``tready`` falls in the cycle after the edge that takes a beat with ``tlast``, because the loader
+forms it from the registered beat, so a beat offered right after a ``tlast`` is never taken with the
+frame before it. The same holds at the end of a drop.
 
 Output stream
 =============
@@ -175,8 +181,10 @@ ended, and ZEROIZE_CHECKED when the read-back after it ends.
 ZEROIZE_ERROR is set by a read-back and cleared only by a core reset.
 
 The core takes an accepted START within one core cycle of the edge that writes it, unless the
-read-back after a sweep is still running. Such a START is held and taken in the cycle after the
-read-back ends, at most 2,050 core cycles later (see Zeroization). A STATUS read whose address
+read-back after a sweep is still running or the rest of a bad frame is still being dropped. Such a
+START is held and taken in the cycle after the later of the two ends: at most 2,050 core cycles
+later for the read-back, and with no limit for the drop, which lasts until the source sends the
+frame's ``tlast`` (see Zeroization). A STATUS read whose address
 handshake falls on any edge after the core has taken the start returns BUSY = 1 with the three result
 bits and ZEROIZED 0, and CANDIDATES has already counted the new candidate. While a START is held,
 STATUS returns BUSY = 1 with the previous result bit and ZEROIZED = 1, and CANDIDATES has not yet
@@ -316,7 +324,8 @@ domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused unti
 reset. If the core leaves first, it sweeps and reads back its memories and then stays idle until a
 START. Because the control reset was seen during the core reset, the sweep after the core's release
 is a whole new one. After both, every register reads its reset value, which is 0 everywhere except
-CONFIG, until the sweep sets STATUS.ZEROIZED.
+CONFIG, until the sweep sets STATUS.ZEROIZED (2,050 cycles after the core's release, so a control
+domain held longer in reset can find ZEROIZED, and later ZEROIZE_CHECKED, already 1).
 
 Requests that meet
 ==================
@@ -358,9 +367,9 @@ Requests that meet
    * - START in the cycle ZEROIZED is set
      - Judged on ZEROIZED as a read in that cycle returns it.
    * - START while the read-back runs (ZEROIZED = 1, ZEROIZE_CHECKED = 0, BUSY = 0)
-     - OKAY, and held. BUSY reads 1 from the write response. The core takes it on edge E + 4,099, and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
+     - OKAY, and held. BUSY reads 1 from the write response. The core takes it on the edge after ZEROIZE_CHECKED is set (E + 4,099 after an end, R + 2,053 or R + 4,101 after a core reset, later if a bad frame is still being dropped), and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
    * - Core reset during a sweep
-     - The sweep goes on during the reset and after it, ZEROIZE_ERROR clears and a held START is dropped.
+     - The sweep goes on during the reset and after it, and ZEROIZE_ERROR clears. No START can be held then, since ZEROIZED is 0.
    * - Core reset during a read-back
      - A new sweep starts on the reset's second edge, ZEROIZE_ERROR clears and a held START is dropped.
    * - START or a beat while the rest of a bad frame is dropped
@@ -397,15 +406,15 @@ RETRY at pivot p   E, the edge that sets RETRY, B + 67,666 +       E          E 
                    frame's last beat (three lanes)
 FORMAT_ERROR       B, the edge that takes the first beat that      E = B + 3  B + 2,051
                    breaks the frame format
-core reset         R0, the first edge that samples ``core_rst_n``  R0 + 2     R0 + 2,051
+core reset         R0, the first edge that samples ``core_rst_n``  R0 + 2     R0 + 2,050
                    low
 =================  ==============================================  =========  ==================
 
 A beat breaks the frame format when bits 63:36 are not zero, when it carries ``tlast`` before beat
-1,184, or when beat 1,184 comes without ``tlast``. A core reset abandons the candidate in progress,
+1,185, or when it is beat 1,185 and comes without ``tlast`` (Format errors). A core reset abandons the candidate in progress,
 if any; a core reset that meets a sweep or a read-back carries on the sweep that is pending, so it
-does not move the bound of the candidate before it. The last column gives the latest edge for each
-end; R0 + 2,051 holds where a control reset overlaps the core reset, R0 + 2,050 where it does not.
+does not move the bound of the candidate before it, whether or not a control reset overlaps it.
+The last column gives the latest edge for each end.
 
 After a key, a retry or a format error
 --------------------------------------
@@ -431,7 +440,7 @@ a START has been taken or the rest of a bad frame is being dropped.
 
 Format error. The candidate ends at the bad beat, taken on edge B, with FORMAT_ERROR and one
 FORMAT_ERROR event on edge B + 3. The block then takes every beat up to and including the next beat
-with ``tlast`` and drops it (``s_axis_tready`` high as during a load), with no write to any SRAM and
+with ``tlast`` and drops it (``s_axis_tready`` in the pattern of a load, see Format errors), with no write to any SRAM and
 no time limit, so a DMA that stalls after the bad beat holds only the beats it has not yet sent.
 While it drops:
 
@@ -458,25 +467,29 @@ sweep still pending at R            the sweep goes on; ZEROIZED is set on the ed
                                     its last write, R0 + 2,050 at the latest; the read-back
                                     follows (2,050 cycles)
 sweep ended during the reset        no second sweep: the read-back starts and ZEROIZED is set
-(R - R0 >= 2,049 if the reset came  on edge R + 2; ZEROIZE_CHECKED on edge R + 2,052
-outside a sweep)
-control reset asserted at any time  a whole new sweep: ZEROIZED on edge R + 2,050 and
-during the core reset, and          ZEROIZE_CHECKED on edge R + 4,100
-power-up with both pins low
+(R >= R0 + 2,049 if the reset came  on edge R + 2; ZEROIZE_CHECKED on edge R + 2,052
+outside a sweep, R >= E + 2,047 if
+it came in the sweep after E)
+control reset asserted at any time  every address written once more, the pending ones first:
+during the core reset, and          ZEROIZED on edge R + 2,050 and ZEROIZE_CHECKED on edge
+power-up with both pins low         R + 4,100
 ==================================  ==========================================================
 
 ZEROIZE_ERROR stays 0 until the read-back after the release finds a nonzero bit. In each case a START
 answers SLVERR until ZEROIZED is 1, is held while the read-back runs, and is taken by the core on the
-edge after ZEROIZE_CHECKED is set.
+edge after ZEROIZE_CHECKED is set: R + 2,053 where the sweep ended during the reset, R + 4,101 after
+a restart.
 
-A control reset that overlaps a core reset makes the core start its sweep again from its first
-address at the release. Every address is still zero by R0 + 2,051. When that core reset came in
-mid-sweep, the part of the sweep done before R0 is written again, so that earlier sweep ends no
-later than R0 + 2,051 rather than at its own E + 2,048.
+A control reset that overlaps a core reset makes the core write every address once more after the
+release, beginning with those still pending, in the order they would have had. It delays no pending
+address, so the bound of every candidate holds, and it delays ZEROIZED to R + 2,050.
 
-At power-up both pins must be low together, for at least their minimum pulses, as they are for any
-power-up of the block: the core then starts a whole sweep at the release from known pointers,
-whatever its flops held.
+At power-up both pins must be low together, for at least their minimum pulses. The core then writes
+every address after the release and sets ZEROIZED on edge R + 2,050, whatever its flops held. A
+power-up of the core alone, with ``ctrl_rst_n`` high and the flops random, is not a power-up of the
+block: its sweep can end after part of the memory, so ZEROIZED can read 1 early and the read-back can
+set ZEROIZE_ERROR from the power-up contents. No candidate data is then in the memories, and every
+later end and core reset is followed by a whole sweep.
 
-In the frozen design, which has no zeroizer, both bits read 0 and ZEROIZED does not take part in the
-refusal of START.
+In the frozen design, which has no zeroizer, the three bits read 0 and ZEROIZED does not take part in
+the refusal of START.

@@ -592,56 +592,76 @@ CHECK  2,050        every address is read back, one support address a cycle, and
 IDLE                until the next candidate's end or core reset
 =====  ===========  ======================================================================
 
-The addresses still to be written form one interval of the support address space, from a low
-pointer up to a high pointer, and one interval of the matrix's 1,536 columns. A sweep starts with
-both intervals whole. In a cycle with the core reset asserted the sweep writes the top of each
-interval and moves the high pointer down; in any other cycle it writes the bottom and moves the low
-pointer up. Every cycle of SWEEP writes one pending support address, whether or not the core is in
-reset, so a sweep takes 2,048 cycles of SWEEP however the reset comes and goes, and the pending
-interval never has a hole. The sweep ends when the pointers meet.
+The support addresses still to be written form one interval on the circle of the 2,048 addresses,
+from a low pointer up to a high pointer, and the matrix columns still to be written one interval on
+the circle of its 1,536 columns (column 1,535 is followed by column 0). A fresh sweep starts with
+each interval whole, from 0 up to the last address or column. In a cycle with the core reset
+asserted the sweep writes the top of each interval and moves the high pointer down; in any other
+cycle it writes the bottom and moves the low pointer up. A count of the writes still owed, 2,048 at
+the start of a sweep, falls by one in every cycle of SWEEP, so a sweep takes 2,048 cycles of SWEEP
+however the reset comes and goes, every cycle writes an address that is still pending, and the
+pending addresses never have a hole. The sweep ends when the count reaches zero.
+
+A sweep can also start again with what is pending first (a restart, see Power-up below). The
+pending interval then stays as it is, the rest of the circle becomes a second interval, and the count
+is set to 2,048 again: when the first interval is empty, the second takes its place, and the sweep
+writes it by the same rule. A restart therefore writes every address once more, the pending ones
+first.
 
 Entry and exit, with the synchronized core reset (``core_reset``), its copy one cycle later, and
 ``ctrl_seen``, a flag that is set while the control reset is seen during a core reset (see below):
 
 ==================================  ====================================================
-Condition on the edge               Next state
+Condition in the cycle              Next state
 ==================================  ====================================================
-IDLE, the sequencer ends a          SWEEP, both intervals whole (a fresh sweep)
+IDLE, the sequencer ends a          SWEEP, a fresh sweep
 candidate (edge E)
 IDLE or CHECK with core_reset       SWEEP, a fresh sweep
-SWEEP, the pointers meet            HELD if core_reset, else CHECK and ZEROIZED set
+HELD with core_reset but not its    SWEEP, a fresh sweep (HELD is only entered in a
+copy                                reset, so this is a power-up state)
+SWEEP, the count reaches zero       HELD if core_reset, else CHECK and ZEROIZED set
 HELD without core_reset             CHECK and ZEROIZED set (no second sweep)
-first cycle after a core reset      SWEEP, a fresh sweep, if ctrl_seen; otherwise the
+first cycle after a core reset      SWEEP, a restart, if ctrl_seen; otherwise the
 (core_reset low, its copy high)     rules above
 CHECK, step 2,049                   IDLE and ZEROIZE_CHECKED set
 ==================================  ====================================================
 
 So a core reset that meets a running sweep does not restart it: the sweep goes on from the top of
 its pending interval, and when the reset ends it goes on from the bottom. A core reset that comes in
-IDLE, in mid-candidate, or in CHECK starts a fresh sweep on its first cycle. A sweep that ends while
+IDLE, in mid-candidate, or in CHECK starts a fresh sweep on its second edge. A sweep that ends while
 the reset is still held waits in HELD, and the release then starts the read-back at once, since
 nothing can write the SRAMs while the core is in reset: the loader, the evaluator, the sequencer
 and the lanes' elimination path are in reset, and the pin selects give the zeroizer the support and
 polynomial SRAMs in every state but IDLE.
 
 The core clock must run during a core reset, as the reset's minimum pulse in core cycles already
-assumes (see Resets). The zeroizer's state, pointers and stream registers have no reset, and the
-column bus valid flops and the tile write enables take the zeroizer's words during a core reset;
-every other control register is cleared by the reset as before.
+assumes (see Resets). The zeroizer's state, pointers, counts and stream registers have no reset. The
+column bus valid flops and the lanes' tile write enables take the zeroizer's words during a core
+reset, and the lanes' tile address flops, which have no reset, take the bus column as in a fill,
+because the command and elimination flops that would select another address are cleared by the
+reset. Every other control register is cleared by the reset as before.
 
 Power-up and the control reset. At power-up both pins are low and the flops hold random values, so
-the zeroizer may hold any pointers and any state. A random IDLE or CHECK under the reset starts a
-fresh sweep, but a random SWEEP or HELD would go on with random pointers. The core therefore
-synchronizes ``ctrl_rst_n`` a second time, in its own domain (``kgen_sync``, two flops), and sets
-``ctrl_seen`` in every cycle of a core reset in which that copy is asserted. ``ctrl_seen`` is
-cleared in every cycle without core reset. On the first cycle after a core reset with ``ctrl_seen``
-set, the zeroizer starts a fresh sweep, so after a power-up with both pins low it starts from known
-pointers and the read-back sees a whole sweep. The sweep under the reset wrote from the top, the
-fresh sweep writes from the bottom, so every address that was pending when the core reset came is
-zero once the fresh sweep reaches the lowest address written under the reset: the bound from the
-reset's edge holds for a reset of any length also when the two resets overlap. What this costs is
-stated in the interface document: a control reset that overlaps a core reset that came in mid-sweep
-makes the fresh sweep rewrite what the earlier part of that sweep had written.
+the zeroizer may hold any pointers, count and state. A random IDLE or CHECK under the reset starts a
+fresh sweep, but a random SWEEP or HELD would go on with random pointers and a random count. The
+core therefore synchronizes ``ctrl_rst_n`` a second time, in its own domain (``kgen_sync``, two
+flops), and sets ``ctrl_seen`` in every cycle of a core reset in which that copy is asserted.
+``ctrl_seen`` is cleared in every cycle without core reset. On the first cycle after a core reset
+with ``ctrl_seen`` set, the zeroizer restarts its sweep. The count is then known, so ZEROIZED is set
+2,048 cycles later, after every address has been written once more, whatever the pointers held. The
+restart keeps the pending interval first, so a control reset that overlaps a core reset delays no
+pending address: every address that was pending is written by the same edge as without the
+control reset.
+
+A random power-up of the core alone, with ``ctrl_rst_n`` high, is outside this rule, because a
+power-up asserts both pins. Its sweep goes on from random pointers and a random count, so ZEROIZED
+can be set after a partial sweep and the read-back can then set ZEROIZE_ERROR from the power-up
+contents. No candidate has loaded data by then, and the next core reset, or a START that runs a
+candidate, is followed by a whole sweep.
+
+In a four-state simulation of a power-up, the pointers are unknown while the count and the state
+are known, so STATUS.ZEROIZED and every control output are known after the release, but the
+addresses of the restart's writes, and with them the read-back's verdict, are not.
 
 The sequencer is kept out while the zeroizer is busy (any state but IDLE) and while the loader drops
 the rest of a frame: the start request from the register file is masked in front of the sequencer,
@@ -655,15 +675,21 @@ Register            Bits    Use
 state               2       IDLE, SWEEP, CHECK, HELD; no reset
 busy                1       a copy of state != IDLE for the sequencer's start, so that the
                             start path does not share the fan-out of the pin selects
-low, top            12, 12  pending support addresses, low up to top - 1
+count               12      support writes still owed in SWEEP (2,048..0)
+low, high           11, 11  support interval, low up to high on the circle
+empty               1       the support interval is empty
+rest low, high      11, 11  the second support interval after a restart
 step                12      read-back step in CHECK (0..2,049, the last two for the
                             pipeline)
-column low, top     11, 11  pending matrix columns, low up to top - 1
+column count        11      matrix columns still owed (1,536..0)
+column low, high    11, 11  matrix interval on the circle of 1,536 columns
+column empty        1       the matrix interval is empty
+column rest         11, 11  the second matrix interval after a restart
 bus column          11      matrix column of the bus word in flight, tile in bits 10:8
 bus word            4       its word number
 bus valid           1       a bus word is in flight
 lane clear          LANES   each lane's write register is known zero
-stream wait         1       holds the matrix stream one cycle after a fresh sweep starts
+stream wait         1       holds the matrix stream after a fresh sweep starts
 reset copy          1       core_reset one cycle later, for the first cycle after a reset
 control reset sync  2       ``ctrl_rst_n`` synchronized to ``core_clk``
 ctrl_seen           1       the control reset was seen during this core reset
@@ -678,7 +704,7 @@ zeroize error       1       STATUS.ZEROIZE_ERROR, sticky until a core reset (rev
 zeroize checked     1       STATUS.ZEROIZE_CHECKED (review item E4)
 ==================  ======  ==============================================================
 
-That is 101 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
+That is 186 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
 a sweep that ends outside a reset, or on the first edge after a reset that leaves HELD. ZEROIZED
 and ZEROIZE_CHECKED are cleared on the edge at which the core takes a start, together with the
 result bits, and by a core reset, in every cycle of it, so ZEROIZED reads 0 from the start of a
@@ -694,19 +720,19 @@ A second select in front of it hands the pins to the zeroizer while the zeroizer
 =============  ===============================  ===============================
 Pin            Support SRAM                     Polynomial SRAM
 =============  ===============================  ===============================
-address        top - 1 in a reset, else low     the same, bits 5:0
+address        high in a reset, else low        the same, bits 5:0
                (SWEEP); step (CHECK)
-write enable   SWEEP and low != top             SWEEP and low != top
+write enable   SWEEP                            SWEEP
 read enable    CHECK and step < 2,048           CHECK and step < 2,048
 write data     0                                0
 =============  ===============================  ===============================
 
-The polynomial SRAM follows the support SRAM's enables, so each of its 64 addresses is written at
-least 31 times by a sweep, and the support interval that is written is two runs of consecutive
-addresses, from 0 up and from 2,047 down, so that the polynomial SRAM's 64 addresses are all written
-once 64 support addresses are. The enables are decoded from the state register, so they are
-exclusive from any power-up state, as the enables of every memory are. The support SRAM needs 2,048
-writes and binds the whole schedule.
+The polynomial SRAM follows the support SRAM's enables, so each of its 64 addresses is written 32
+times by a sweep. The support addresses written so far are at most two runs of consecutive addresses
+on the circle, one at each end of the pending interval, so the polynomial SRAM's 64 addresses are
+all written once 64 support addresses are. The enables are decoded from the state register, so they
+are exclusive from any power-up state, as the enables of every memory are. The support SRAM needs
+2,048 writes and binds the whole schedule.
 
 Matrix SRAMs through the fill path
 ----------------------------------
@@ -724,13 +750,13 @@ into band 1, 8 to 11 into band 2), and writes one tile address in all three band
 word 11. After a candidate the write register still holds the last word it wrote, so the first
 column that the sweep sends to each lane is sent as the whole twelve words, which shift zeros into
 every band, and the lane's clear flag is set. From then on that lane's columns are sent as word 11
-alone and write one tile address a cycle. A fresh sweep clears the clear flags.
+alone and write one tile address a cycle. A fresh sweep and a restart clear the clear flags.
 
 The zeroizer picks the next column when no word is in flight or the word in flight is word 11: from
-the bottom of the pending column interval outside a reset, from the top during one. A column that
-has started is sent to its end, so a full column is never split by a reset edge. Outside resets the
-columns go in order from 0 to 1,535, and the first column of tiles 0 to LANES - 1 is the one sent in
-full.
+the bottom of the pending column interval outside a reset, from the top during one, and it counts
+the column as written. A column that has started is sent to its end, so a full column is never
+split by a reset edge or a restart. Outside resets the columns go in order from 0 to 1,535, and the
+first column of tiles 0 to LANES - 1 is the one sent in full.
 
 ==========  ============  ==========  ============
 Words       Columns       Tile        Word numbers
@@ -744,10 +770,11 @@ Words       Columns       Tile        Word numbers
 801..1,568  768..1,535    3, 4, 5     11
 ==========  ============  ==========  ============
 
-The stream is 1,536 + 11 x LANES words, 1,569 with three lanes, for a sweep that no reset meets. A
-reset edge in a sweep can add one full column per lane at the other end, and a fresh sweep at the
-end of a reset with ``ctrl_seen`` starts the stream again; neither stream passes 1,536 + 22 x LANES
-words, 1,602 with three lanes, so the matrix stays well inside the support SRAM's 2,048 cycles.
+The stream is 1,536 + 11 x LANES words, 1,569 with three lanes. A reset edge changes only the end
+from which columns are taken, and each lane's first column is sent in full wherever it lies, so a
+sweep or a restart that resets meet still sends at most 1,569 words, plus at most 11 to finish a
+column in flight at a restart. The matrix therefore ends at least 450 cycles before the support SRAM,
+which is why the sweep's end is decided by the support count alone.
 Word n of a sweep that no reset meets leaves the zeroizer in cycle
 n + 2 of the sweep, reaches lane l on bus stage 1 + (l mod 3) in cycle n + 4 + (l mod 3), and its tile
 write happens in cycle n + 5 + (l mod 3). The first matrix write is therefore in cycle 16 (tile 0,
@@ -773,8 +800,10 @@ The loader checks each beat one cycle after the edge that takes it. At the first
 the frame format (nonzero bits 63:36, ``tlast`` before the last beat, or no ``tlast`` on it) it
 raises its error at once: the sequencer ends the candidate with FORMAT_ERROR and the zeroizer starts
 a fresh sweep, three edges after the edge B that took the bad beat. The loader then drops every
-beat up to and including the next one with ``tlast``, with ``s_axis_tready`` high as during a load
-and no write to any SRAM, however long the source stalls. While it drops, the sequencer takes no
+beat up to and including the next one with ``tlast``, with ``s_axis_tready`` in the pattern of a
+load and no write to any SRAM, however long the source stalls. The loader forms ``s_axis_tready``
+from the registered beat, so it falls in the cycle after the edge that takes a beat with ``tlast``,
+and the next frame's first beat is never taken with the dropped one. While it drops, the sequencer takes no
 start, so a START that the register file accepts in that time is held until both the drop and the
 read-back have ended. A beat after the ``tlast`` is the next frame's, and it waits with
 ``s_axis_tready`` low until a START is taken. A core reset ends the drop, as it ends a load.
@@ -857,10 +886,9 @@ before the sweep, the writes after edge R + 1 come from the bottom, still one a 
 pending address is written no later than with the reset held: every address is zero on edge
 R0 + 2,050 at the latest, for a reset of any length.
 
-With ``ctrl_seen`` the fresh sweep starts on edge R + 2 from the bottom. The reset's writes took
-addresses 2,047 down to 2,048 - b, with b = R - R0 - 1, and the fresh sweep reaches address
-2,047 - b in cycle R + 2 + 2,047 - b, so every address is zero on edge R0 + 2,051, and ZEROIZED is
-set on edge R + 2,050 when the fresh sweep ends.
+With ``ctrl_seen`` the restart comes on edge R + 2. It keeps the pending interval and its order, so
+every address is zero by the same edge as without it, and it owes 2,048 writes from that edge, so
+ZEROIZED is set on edge R + 2,050.
 
 ===========================  ===============================================================
 Case                         Release and after
@@ -868,8 +896,9 @@ Case                         Release and after
 reset ends in mid-sweep      the sweep goes on from the bottom; ZEROIZED on the edge that
                              takes its last write, by R0 + 2,050; read-back 2,050 cycles
 reset ends after the sweep   HELD; CHECK starts on edge R + 2 with ZEROIZED set, no second
-(held R - R0 >= 2,049)       sweep; ZEROIZE_CHECKED on edge R + 2,052
-control reset seen during    a fresh sweep from edge R + 2; ZEROIZED on edge R + 2,050,
+has ended (R >= R0 + 2,049   sweep; ZEROIZE_CHECKED on edge R + 2,052
+for a fresh sweep)
+control reset seen during    a restart on edge R + 2; ZEROIZED on edge R + 2,050,
 the core reset, or power-up  ZEROIZE_CHECKED on edge R + 4,100
 ===========================  ===============================================================
 

@@ -12,7 +12,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 --- a/model/kgen_model.py
 +++ b/model/kgen_model.py
-@@ -272,6 +272,276 @@
+@@ -272,6 +272,314 @@
      return mismatches
  
  
@@ -120,22 +120,65 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +    }
 +
 +
++class Interval:
++    """Addresses still to be written: one interval on a circle of size addresses, low up to high,
++    and after a restart the rest of the circle, which takes the interval's place once it is empty."""
++
++    def __init__(self, size, low=0, high=None, empty=False, rest=None, count=None):
++        self.size = size
++        self.low = low % size
++        self.high = (size - 1 if high is None else high) % size
++        self.empty = empty
++        self.rest = rest
++        self.count = size if count is None else count
++
++    def fresh(self):
++        self.low, self.high, self.empty, self.rest, self.count = 0, self.size - 1, False, None, self.size
++
++    def restart(self):
++        """Every address once more, the pending ones first."""
++        self.rest = ((self.high + 1) % self.size, (self.low - 1) % self.size)
++        self.count = self.size
++        if self.empty:
++            self.next_part()
++
++    def next_part(self):
++        (self.low, self.high), self.rest, self.empty = self.rest, None, False
++
++    def take(self, top):
++        """The next address, from the top of the interval or from its bottom."""
++        last = self.low == self.high
++        if top:
++            address = self.high
++            self.high = (self.high - 1) % self.size
++        else:
++            address = self.low
++            self.low = (self.low + 1) % self.size
++        self.count = max(self.count - 1, 0)
++        if last:
++            self.empty = True
++            if self.rest is not None:
++                self.next_part()
++        return address
++
++
 +class Zeroizer:
 +    """The zeroizer cycle by cycle, with the SRAM writes that it causes.
 +
 +    Call cycle() once a cycle with the levels of that cycle: the synchronized core reset, the
 +    control reset as the core's own synchronizer gives it, and the sequencer's end and start of a
 +    candidate. The registers may start from any values, as at power-up. The object keeps the edge
-+    of the last zero write of every support, polynomial and matrix address (None where an address
-+    holds data not yet swept; the first zero write counts), and the edges at which ZEROIZED and ZEROIZE_CHECKED were set.
++    of the first zero write of every support, polynomial and matrix address since the data was
++    abandoned (None where an address still holds data), and the edges at which ZEROIZED and
++    ZEROIZE_CHECKED were set.
 +    """
 +
-+    def __init__(self, lanes=3, state="IDLE", low=0, top=0, column_low=0, column_top=0, clear=None,
-+                 dirty=True, reset_copy=False, ctrl_seen=False):
++    def __init__(self, lanes=3, state="IDLE", support=None, columns=None, clear=None, dirty=True,
++                 reset_copy=False, ctrl_seen=False):
 +        self.lanes = lanes
 +        self.state = state
-+        self.low, self.top = low, top
-+        self.column_low, self.column_top = column_low, column_top
++        self.addresses = support or Interval(SUPPORT_WORDS, count=0)
++        self.columns = columns or Interval(MATRIX_COLUMNS, count=0)
 +        self.clear = list(clear) if clear else [False] * lanes
 +        self.bus = None
 +        self.bus_full = False
@@ -165,35 +208,27 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +        edges = self.support + self.poly + list(self.matrix.values())
 +        return None if None in edges else max(edges)
 +
-+    def matrix_pending(self):
-+        return self.column_low != self.column_top or self.bus is not None
-+
 +    def cycle(self, reset, ctrl_reset=False, candidate_end=False, candidate_start=False):
 +        edge = self.edge + 1
 +        release = not reset and self.reset_copy
 +        sweeping = self.state == "SWEEP"
 +
 +        # support and polynomial writes of this cycle
-+        support_write = sweeping and self.low != self.top
-+        if support_write:
-+            address = (self.top - 1 if reset else self.low) % SUPPORT_WORDS
++        if sweeping:
++            address = self.addresses.take(reset)
 +            self.support[address] = self.support[address] or edge
 +            self.poly[address % POLY_WORDS] = self.poly[address % POLY_WORDS] or edge
-+            if reset:
-+                self.top = (self.top - 1) % POINTER_RANGE
-+            else:
-+                self.low = (self.low + 1) % POINTER_RANGE
 +
 +        # the bus word of this cycle reaches its tile's write a few cycles later
 +        if self.bus is not None:
 +            column, word = self.bus
-+            lane = column_lane(column, self.lanes)
++            tile, address = divmod(column, TILE_COLUMNS)
++            lane = tile % self.lanes
 +            if word == 0:
 +                self.registers_zero[lane] = False
 +            if word == BEATS_PER_COLUMN - 1:
 +                if self.bus_full:
 +                    self.registers_zero[lane] = True
-+                tile, address = divmod(column, TILE_COLUMNS)
 +                if tile < TILES:
 +                    self.pipeline.append((edge + 3 + lane % 3, (tile, address), self.registers_zero[lane]))
 +        landed = [item for item in self.pipeline if item[0] == edge]
@@ -203,14 +238,9 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +
 +        # next bus word
 +        if sweeping and not self.wait and (self.bus is None or self.bus[1] == BEATS_PER_COLUMN - 1):
-+            if self.column_low != self.column_top:
-+                if reset:
-+                    self.column_top = (self.column_top - 1) % COLUMN_RANGE
-+                    column = self.column_top
-+                else:
-+                    column = self.column_low
-+                    self.column_low = (self.column_low + 1) % COLUMN_RANGE
-+                lane = column_lane(column, self.lanes)
++            if self.columns.count:
++                column = self.columns.take(reset)
++                lane = (column // TILE_COLUMNS) % self.lanes
 +                self.bus_full = not self.clear[lane]
 +                self.clear[lane] = True
 +                self.bus = (column, 0 if self.bus_full else BEATS_PER_COLUMN - 1)
@@ -218,20 +248,28 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +                self.bus = None
 +        elif self.bus is not None and self.bus[1] != BEATS_PER_COLUMN - 1:
 +            self.bus = (self.bus[0], self.bus[1] + 1)
++        elif not sweeping:
++            self.bus = None
 +        self.wait = False
 +
 +        # state
-+        fresh = (release and self.ctrl_seen) or (self.state in ("IDLE", "CHECK") and reset) \
++        fresh = (self.state in ("IDLE", "CHECK") and reset) or (self.state == "HELD" and reset and not self.reset_copy) \
 +            or (self.state == "IDLE" and candidate_end)
++        restart = release and self.ctrl_seen
 +        set_zeroized = False
-+        if fresh:
++        if restart:
 +            self.state = "SWEEP"
-+            self.low, self.top = 0, SUPPORT_WORDS
-+            self.column_low, self.column_top = 0, MATRIX_COLUMNS
++            self.addresses.restart()
++            self.columns.restart()
++            self.clear = [False] * self.lanes
++        elif fresh:
++            self.state = "SWEEP"
++            self.addresses.fresh()
++            self.columns.fresh()
 +            self.clear = [False] * self.lanes
 +            self.bus = None
 +            self.wait = True
-+        elif sweeping and self.low == self.top and not self.matrix_pending():
++        elif sweeping and self.addresses.count == 0:
 +            self.state = "HELD" if reset else "CHECK"
 +            set_zeroized = not reset
 +            self.step = 0
@@ -247,7 +285,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +            self.step += 1
 +
 +        # status
-+        if reset or candidate_start or fresh:
++        if reset or candidate_start or restart or fresh:
 +            self.zeroized = False
 +        elif set_zeroized:
 +            self.zeroized = True

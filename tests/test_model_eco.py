@@ -130,22 +130,35 @@ def test_overlapping_control_reset(length):
     zeroizer = model.Zeroizer()
     zeroizer.abandon()
     model.run_reset(zeroizer, 1000, 1000 + length, ctrl_edges=[(1005, 1010)])
-    assert zeroizer.zero_edge() <= 1000 + 2051
+    assert zeroizer.zero_edge() <= 1000 + 2050
     assert zeroizer.zeroized_edges[-1] == 1000 + length + 2050
 
 
-def test_overlapping_control_reset_in_mid_sweep_rewrites_the_swept_part():
+@pytest.mark.parametrize("length", (16, 100, 2100))
+@pytest.mark.parametrize("offset", (1, 1000, 2000))
+def test_overlapping_control_reset_in_mid_sweep_keeps_the_earlier_bound(length, offset):
     zeroizer, end = ended()
-    model.run_reset(zeroizer, end + 1000, end + 1100, ctrl_edges=[(end + 1005, end + 1010)])
-    assert zeroizer.zero_edge() == end + 1000 + 2050
+    model.run_reset(zeroizer, end + offset, end + offset + length, ctrl_edges=[(end + offset + 5, end + offset + 10)])
+    assert zeroizer.zero_edge() == end + 2048
+    assert zeroizer.zeroized_edges[-1] == end + offset + length + 2050
+
+
+def test_second_core_reset_after_a_restart():
+    zeroizer, end = ended()
+    model.run_reset(zeroizer, end + 1000, end + 1016, ctrl_edges=[(end + 1005, end + 1010)], until=end + 1030)
+    model.run_reset(zeroizer, end + 1030, end + 1130)
+    assert zeroizer.zero_edge() == end + 2048
 
 
 def test_power_up_from_random_registers():
     rng = random.Random(3)
     for _ in range(200):
+        def interval(size):
+            return model.Interval(size, rng.randrange(size), rng.randrange(size), rng.random() < 0.5,
+                                  (rng.randrange(size), rng.randrange(size)) if rng.random() < 0.5 else None,
+                                  rng.randrange(2 * size))
         zeroizer = model.Zeroizer(state=rng.choice(["IDLE", "SWEEP", "CHECK", "HELD"]),
-                                  low=rng.randrange(4096), top=rng.randrange(4096),
-                                  column_low=rng.randrange(2048), column_top=rng.randrange(2048),
+                                  support=interval(model.SUPPORT_WORDS), columns=interval(model.MATRIX_COLUMNS),
                                   clear=[rng.random() < 0.5 for _ in range(3)],
                                   reset_copy=rng.random() < 0.5, ctrl_seen=rng.random() < 0.5)
         zeroizer.step = rng.randrange(4096)
