@@ -176,8 +176,8 @@ Bit   Name             Description
 KEY_DONE, RETRY and FORMAT_ERROR are set when a candidate ends and cleared when the core takes the
 next start, and by a core reset. At most one of them is 1. ZEROIZED and ZEROIZE_CHECKED are cleared
 when the core takes a start and by a core reset. ZEROIZED is set when the sweep that follows an end or
-a reset has written every address, or on the second edge after a core reset during which that sweep
-ended, and ZEROIZE_CHECKED when the read-back after it ends.
+a reset has written every address, or on edge R + 3 after a core reset during which that sweep
+ended (R is the first edge that samples ``core_rst_n`` high), and ZEROIZE_CHECKED when the read-back after it ends.
 ZEROIZE_ERROR is set by a read-back and cleared only by a core reset.
 
 The core takes an accepted START within one core cycle of the edge that writes it, unless the
@@ -341,7 +341,7 @@ Requests that meet
    * - START while CORE_RESET = 1
      - SLVERR, no effect.
    * - START in the cycle a core reset asserts or ends
-     - Judged on CORE_RESET, BUSY and ZEROIZED as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped. When the reset ends, ZEROIZED is 0 until the sweep has ended, or until edge R + 2 where the sweep ended during the reset, so the START answers SLVERR.
+     - Judged on CORE_RESET, BUSY and ZEROIZED as a read in that cycle returns them. An accepted START that the core has not taken when its reset asserts is dropped. When the reset ends, ZEROIZED is 0 until the sweep has ended, or until edge R + 3 where the sweep ended during the reset, so the START answers SLVERR.
    * - START in the cycle a candidate ends
      - Judged on BUSY and ZEROIZED as a read in that cycle returns them. ZEROIZED is 0 from the take of the candidate until its sweep ends, so the START answers SLVERR and must be repeated once ZEROIZED is 1.
    * - Write and read of one register whose handshakes complete in the same cycle
@@ -367,11 +367,11 @@ Requests that meet
    * - START in the cycle ZEROIZED is set
      - Judged on ZEROIZED as a read in that cycle returns it.
    * - START while the read-back runs (ZEROIZED = 1, ZEROIZE_CHECKED = 0, BUSY = 0)
-     - OKAY, and held. BUSY reads 1 from the write response. The core takes it on the edge after ZEROIZE_CHECKED is set (E + 4,099 after an end, R + 2,053 or R + 4,101 after a core reset, later if a bad frame is still being dropped), and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
+     - OKAY, and held. BUSY reads 1 from the write response. The core takes it on the edge after ZEROIZE_CHECKED is set (E + 4,099 after an end, R + 2,054 or R + 4,102 after a core reset, later if a bad frame is still being dropped), and the result bits, ZEROIZED, ZEROIZE_CHECKED and CANDIDATES change then.
    * - Core reset during a sweep
      - The sweep goes on during the reset and after it, and ZEROIZE_ERROR clears. No START can be held then, since ZEROIZED is 0.
    * - Core reset during a read-back
-     - A new sweep starts on the reset's second edge, ZEROIZE_ERROR clears and a held START is dropped.
+     - A new sweep starts on edge R0 + 3, ZEROIZE_ERROR clears and a held START is dropped.
    * - START or a beat while the rest of a bad frame is dropped
      - The beat is dropped. The START answers SLVERR while ZEROIZED is 0; otherwise it is held and taken after the drop and the read-back have both ended.
    * - Control reset during a sweep or a read-back
@@ -406,15 +406,16 @@ RETRY at pivot p   E, the edge that sets RETRY, B + 67,666 +       E          E 
                    frame's last beat (three lanes)
 FORMAT_ERROR       B, the edge that takes the first beat that      E = B + 3  B + 2,051
                    breaks the frame format
-core reset         R0, the first edge that samples ``core_rst_n``  R0 + 2     R0 + 2,050
+core reset         R0, the first edge that samples ``core_rst_n``  R0 + 3     R0 + 2,052
                    low
 =================  ==============================================  =========  ==================
 
 A beat breaks the frame format when bits 63:36 are not zero, when it carries ``tlast`` before beat
 1,185, or when it is beat 1,185 and comes without ``tlast`` (Format errors). A core reset abandons the candidate in progress,
 if any; a core reset that meets a sweep or a read-back carries on the sweep that is pending, so it
-does not move the bound of the candidate before it, whether or not a control reset overlaps it.
-The last column gives the latest edge for each end.
+does not move the bound of the candidate before it; a control reset that overlaps it moves that
+bound by one cycle at most. The last column gives the latest edge for each end; for a core reset it
+is R0 + 2,051, and R0 + 2,052 where a control reset overlaps it.
 
 After a key, a retry or a format error
 --------------------------------------
@@ -464,28 +465,29 @@ SLVERR. Let R be the first edge that samples ``core_rst_n`` high again.
 Case                                After the release
 ==================================  ==========================================================
 sweep still pending at R            the sweep goes on; ZEROIZED is set on the edge that takes
-                                    its last write, R0 + 2,050 at the latest; the read-back
+                                    its last write, R0 + 2,051 at the latest; the read-back
                                     follows (2,050 cycles)
 sweep ended during the reset        no second sweep: the read-back starts and ZEROIZED is set
-(R >= R0 + 2,049 if the reset came  on edge R + 2; ZEROIZE_CHECKED on edge R + 2,052
+(R >= R0 + 2,049 if the reset came  on edge R + 3; ZEROIZE_CHECKED on edge R + 2,053
 outside a sweep, R >= E + 2,047 if
 it came in the sweep after E)
 control reset asserted at any time  every address written once more, the pending ones first:
-during the core reset, and          ZEROIZED on edge R + 2,050 and ZEROIZE_CHECKED on edge
-power-up with both pins low         R + 4,100
+during the core reset, and          ZEROIZED on edge R + 2,051 and ZEROIZE_CHECKED on edge
+power-up with both pins low         R + 4,101
 ==================================  ==========================================================
 
 ZEROIZE_ERROR stays 0 until the read-back after the release finds a nonzero bit. In each case a START
 answers SLVERR until ZEROIZED is 1, is held while the read-back runs, and is taken by the core on the
-edge after ZEROIZE_CHECKED is set: R + 2,053 where the sweep ended during the reset, R + 4,101 after
+edge after ZEROIZE_CHECKED is set: R + 2,054 where the sweep ended during the reset, R + 4,102 after
 a restart.
 
 A control reset that overlaps a core reset makes the core write every address once more after the
-release, beginning with those still pending, in the order they would have had. It delays no pending
-address, so the bound of every candidate holds, and it delays ZEROIZED to R + 2,050.
+release, beginning with those still pending, in the order they would have had. It delays a pending
+address by one cycle at most, so the bound of every candidate holds, and it delays ZEROIZED to
+R + 2,051.
 
 At power-up both pins must be low together, for at least their minimum pulses. The core then writes
-every address after the release and sets ZEROIZED on edge R + 2,050, whatever its flops held. A
+every address after the release and sets ZEROIZED on edge R + 2,051, whatever its flops held. A
 power-up of the core alone, with ``ctrl_rst_n`` high and the flops random, is not a power-up of the
 block: its sweep can end after part of the memory, so ZEROIZED can read 1 early and the read-back can
 set ZEROIZE_ERROR from the power-up contents. No candidate data is then in the memories, and every

@@ -595,8 +595,8 @@ IDLE                until the next candidate's end or core reset
 The support addresses still to be written form one interval on the circle of the 2,048 addresses,
 from a low pointer up to a high pointer, and the matrix columns still to be written one interval on
 the circle of its 1,536 columns (column 1,535 is followed by column 0). A fresh sweep starts with
-each interval whole, from 0 up to the last address or column. In a cycle with the core reset
-asserted the sweep writes the top of each interval and moves the high pointer down; in any other
+each interval whole, from 0 up to the last address or column. In a cycle in which the zeroizer
+sees the core reset the sweep writes the top of each interval and moves the high pointer down; in any other
 cycle it writes the bottom and moves the low pointer up. A count of the writes still owed, 2,048 at
 the start of a sweep, falls by one in every cycle of SWEEP, so a sweep takes 2,048 cycles of SWEEP
 however the reset comes and goes, every cycle writes an address that is still pending, and the
@@ -628,14 +628,16 @@ CHECK, step 2,049                   IDLE and ZEROIZE_CHECKED set
 
 So a core reset that meets a running sweep does not restart it: the sweep goes on from the top of
 its pending interval, and when the reset ends it goes on from the bottom. A core reset that comes in
-IDLE, in mid-candidate, or in CHECK starts a fresh sweep on its second edge. A sweep that ends while
+IDLE, in mid-candidate, or in CHECK starts a fresh sweep on its third edge. A sweep that ends while
 the reset is still held waits in HELD, and the release then starts the read-back at once, since
 nothing can write the SRAMs while the core is in reset: the loader, the evaluator, the sequencer
 and the lanes' elimination path are in reset, and the pin selects give the zeroizer the support and
 polynomial SRAMs in every state but IDLE.
 
 The core clock must run during a core reset, as the reset's minimum pulse in core cycles already
-assumes (see Resets). The zeroizer's state, pointers, counts and stream registers have no reset. The
+assumes (see Resets). The zeroizer takes ``core_reset`` through a register of its own, so it sees
+the reset one cycle after the rest of the core, and the reset tree's delay stays off its pointer
+paths. Its state, pointers, counts and stream registers have no reset. The
 column bus valid flops and the lanes' tile write enables take the zeroizer's words during a core
 reset, and the lanes' tile address flops, which have no reset, take the bus column as in a fill,
 because the command and elimination flops that would select another address are cleared by the
@@ -649,9 +651,8 @@ flops), and sets ``ctrl_seen`` in every cycle of a core reset in which that copy
 ``ctrl_seen`` is cleared in every cycle without core reset. On the first cycle after a core reset
 with ``ctrl_seen`` set, the zeroizer restarts its sweep. The count is then known, so ZEROIZED is set
 2,048 cycles later, after every address has been written once more, whatever the pointers held. The
-restart keeps the pending interval first, so a control reset that overlaps a core reset delays no
-pending address: every address that was pending is written by the same edge as without the
-control reset.
+restart keeps the pending interval first, and only its own cycle writes nothing, so a control reset
+that overlaps a core reset delays a pending address by one cycle at most.
 
 A random power-up of the core alone, with ``ctrl_rst_n`` high, is outside this rule, because a
 power-up asserts both pins. Its sweep goes on from random pointers and a random count, so ZEROIZED
@@ -673,24 +674,27 @@ memories.
 Register            Bits    Use
 ==================  ======  ==============================================================
 state               2       IDLE, SWEEP, CHECK, HELD; no reset
+held reset          1       ``core_reset`` one cycle later, the zeroizer's view of it
 busy                1       a copy of state != IDLE for the sequencer's start, so that the
                             start path does not share the fan-out of the pin selects
 count               12      support writes still owed in SWEEP (2,048..0)
 low, high           11, 11  support interval, low up to high on the circle
 empty               1       the support interval is empty
 rest low, high      11, 11  the second support interval after a restart
+rest valid          1       the second interval is still to come
 step                12      read-back step in CHECK (0..2,049, the last two for the
                             pipeline)
 column count        11      matrix columns still owed (1,536..0)
 column low, high    11, 11  matrix interval on the circle of 1,536 columns
 column empty        1       the matrix interval is empty
 column rest         11, 11  the second matrix interval after a restart
+column rest valid   1       the second interval is still to come
 bus column          11      matrix column of the bus word in flight, tile in bits 10:8
 bus word            4       its word number
 bus valid           1       a bus word is in flight
 lane clear          LANES   each lane's write register is known zero
 stream wait         1       holds the matrix stream after a fresh sweep starts
-reset copy          1       core_reset one cycle later, for the first cycle after a reset
+reset copy          1       the held reset one cycle later, for the first cycle after a reset
 control reset sync  2       ``ctrl_rst_n`` synchronized to ``core_clk``
 ctrl_seen           1       the control reset was seen during this core reset
 check delay         4       the matrix read command, delayed to the cycle in which its words
@@ -704,7 +708,7 @@ zeroize error       1       STATUS.ZEROIZE_ERROR, sticky until a core reset (rev
 zeroize checked     1       STATUS.ZEROIZE_CHECKED (review item E4)
 ==================  ======  ==============================================================
 
-That is 186 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
+That is 167 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
 a sweep that ends outside a reset, or on the first edge after a reset that leaves HELD. ZEROIZED
 and ZEROIZE_CHECKED are cleared on the edge at which the core takes a start, together with the
 result bits, and by a core reset, in every cycle of it, so ZEROIZED reads 0 from the start of a
@@ -877,29 +881,30 @@ edge E + 4,099       a start held through CHECK is taken by the core
 For a format error, E = B + 3, so every address is zero on edge B + 2,051.
 
 A core reset. Let R0 be the first core edge that samples ``core_rst_n`` low and R the first that
-samples it high again. The synchronizer asserts ``core_reset`` from edge R0 + 1 to edge R + 1. On
-edge R0 + 2 a zeroizer that was IDLE or in CHECK enters SWEEP with both intervals whole, and it
-writes support address 2,047 in the cycle after, so with the reset held the sweep writes one address
-a cycle from the top down and its last write is taken on edge R0 + 2,050. A zeroizer that was in
-SWEEP writes from the top of its interval from the cycle after edge R0 + 1. When the reset ends
-before the sweep, the writes after edge R + 1 come from the bottom, still one a cycle, so the last
-pending address is written no later than with the reset held: every address is zero on edge
-R0 + 2,050 at the latest, for a reset of any length.
+samples it high again. The synchronizer asserts ``core_reset`` from edge R0 + 1 to edge R + 1, and
+the zeroizer sees it one edge later, in the cycles from R0 + 2 to R + 1. On edge R0 + 3 a zeroizer
+that was IDLE or in CHECK enters SWEEP with both intervals whole, and it writes support address
+2,047 in the cycle after, so with the reset held the sweep writes one address a cycle from the top
+down and its last write is taken on edge R0 + 2,051. A zeroizer that was in SWEEP writes from the
+top of its interval from cycle R0 + 2. When the reset ends before the sweep, the writes from cycle
+R + 2 come from the bottom, still one a cycle, so the last pending address is written no later than
+with the reset held: every address is zero on edge R0 + 2,051 at the latest, for a reset of any
+length.
 
-With ``ctrl_seen`` the restart comes on edge R + 2. It keeps the pending interval and its order, so
-every address is zero by the same edge as without it, and it owes 2,048 writes from that edge, so
-ZEROIZED is set on edge R + 2,050.
+With ``ctrl_seen`` the restart comes on edge R + 3, and cycle R + 2 writes nothing. The restart keeps
+the pending interval and its order, so every address is zero one edge later than without it, by
+R0 + 2,052, and it owes 2,048 writes from edge R + 3, so ZEROIZED is set on edge R + 2,051.
 
 ===========================  ===============================================================
 Case                         Release and after
 ===========================  ===============================================================
 reset ends in mid-sweep      the sweep goes on from the bottom; ZEROIZED on the edge that
-                             takes its last write, by R0 + 2,050; read-back 2,050 cycles
-reset ends after the sweep   HELD; CHECK starts on edge R + 2 with ZEROIZED set, no second
-has ended (R >= R0 + 2,049   sweep; ZEROIZE_CHECKED on edge R + 2,052
+                             takes its last write, by R0 + 2,051; read-back 2,050 cycles
+reset ends after the sweep   HELD; CHECK starts on edge R + 3 with ZEROIZED set, no second
+has ended (R >= R0 + 2,049   sweep; ZEROIZE_CHECKED on edge R + 2,053
 for a fresh sweep)
-control reset seen during    a restart on edge R + 2; ZEROIZED on edge R + 2,050,
-the core reset, or power-up  ZEROIZE_CHECKED on edge R + 4,100
+control reset seen during    a restart on edge R + 3; ZEROIZED on edge R + 2,051,
+the core reset, or power-up  ZEROIZE_CHECKED on edge R + 4,101
 ===========================  ===============================================================
 
 ZEROIZE_ERROR reads 0 from the reset until the read-back after it finds a nonzero bit. START is

@@ -1,10 +1,11 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -16,6 +16,7 @@
+@@ -16,6 +16,8 @@
      "rtl/kgen_lane.sv",
      "rtl/kgen_product_slice.sv",
      "rtl/kgen_staging.sv",
++    "rtl/kgen_sweep_interval.sv",
 +    "rtl/kgen_zeroizer.sv",
      "rtl/kgen.sv"
    ],
@@ -39,11 +40,11 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +# from the port edge to the edge that sets the result bit and starts the sweep
 +END_OFFSETS = {"key": 2, "format": 3}
 +
-+# from R0, the first edge that samples core_rst_n low, to the edge on which the synchronized reset
-+# is first seen by the zeroizer, and from R, the first that samples it high, to the first cycle
-+# without it
-+RESET_SEEN = 1
-+RELEASE_SEEN = 1
++# from R0, the first edge that samples core_rst_n low, to the first cycle in which the zeroizer sees the
++# core reset (through a register of its own, one cycle after the rest of the core), and from R, the
++# first edge that samples the pin high, to the first cycle in which it no longer sees it
++RESET_SEEN = 2
++RELEASE_SEEN = 2
 +
 +
 +def pass_cycles(lanes):
@@ -211,10 +212,11 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +    def cycle(self, reset, ctrl_reset=False, candidate_end=False, candidate_start=False):
 +        edge = self.edge + 1
 +        release = not reset and self.reset_copy
++        restart = release and self.ctrl_seen
 +        sweeping = self.state == "SWEEP"
 +
-+        # support and polynomial writes of this cycle
-+        if sweeping:
++        # support and polynomial writes of this cycle, none in the cycle of a restart
++        if sweeping and not restart:
 +            address = self.addresses.take(reset)
 +            self.support[address] = self.support[address] or edge
 +            self.poly[address % POLY_WORDS] = self.poly[address % POLY_WORDS] or edge
@@ -236,8 +238,10 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +        for write_edge, key, zero in landed:
 +            self.matrix[key] = (self.matrix[key] or write_edge) if zero else None
 +
-+        # next bus word
-+        if sweeping and not self.wait and (self.bus is None or self.bus[1] == BEATS_PER_COLUMN - 1):
++        # next bus word; outside SWEEP the stream stops at once
++        if not sweeping:
++            self.bus = None
++        elif not restart and not self.wait and (self.bus is None or self.bus[1] == BEATS_PER_COLUMN - 1):
 +            if self.columns.count:
 +                column = self.columns.take(reset)
 +                lane = (column // TILE_COLUMNS) % self.lanes
@@ -248,14 +252,11 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +                self.bus = None
 +        elif self.bus is not None and self.bus[1] != BEATS_PER_COLUMN - 1:
 +            self.bus = (self.bus[0], self.bus[1] + 1)
-+        elif not sweeping:
-+            self.bus = None
 +        self.wait = False
 +
 +        # state
 +        fresh = (self.state in ("IDLE", "CHECK") and reset) or (self.state == "HELD" and reset and not self.reset_copy) \
 +            or (self.state == "IDLE" and candidate_end)
-+        restart = release and self.ctrl_seen
 +        set_zeroized = False
 +        if restart:
 +            self.state = "SWEEP"
@@ -285,7 +286,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +            self.step += 1
 +
 +        # status
-+        if reset or candidate_start or restart or fresh:
++        if reset or candidate_start or restart:
 +            self.zeroized = False
 +        elif set_zeroized:
 +            self.zeroized = True
@@ -310,7 +311,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +def run_reset(zeroizer, assert_edge, release_edge, ctrl_edges=(), end_edges=(), until=None):
 +    """Drive a core reset whose pin is sampled low from edge R0 = assert_edge to edge R = release_edge.
 +
-+    The synchronized reset is seen in the cycles from R0 + RESET_SEEN to R + RELEASE_SEEN - 1.
++    The zeroizer sees the reset in the cycles from R0 + RESET_SEEN to R + RELEASE_SEEN - 1.
 +    ctrl_edges gives (first, last) cycles in which the core's copy of the control reset is asserted,
 +    end_edges the cycles in which the sequencer ends a candidate. Runs to edge until.
 +    """
@@ -352,7 +353,7 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
    );
  
    // sequencer
-@@ -154,6 +160,11 @@
+@@ -154,6 +160,12 @@
    logic        reserve;
    logic        space;
    logic        key_sent;
@@ -361,19 +362,20 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
 +  logic        check_read;
 +  logic [7:0]  check_address;
 +  logic        zeroize_busy;
++  logic        frame_dropping;
  
    // column bus: source register, then one register per channel
    logic        bus_valid [4];
-@@ -167,7 +178,7 @@
+@@ -167,7 +179,7 @@
    ) u_sequencer (
      .clock              (core_clk),
      .reset              (core_reset),
 -    .start_request      (start_request),
-+    .start_request      (start_request && !zeroize_busy),
++    .start_request      (start_request && !zeroize_busy && !frame_dropping),
      .start_acknowledge  (start_acknowledge),
      .core_busy          (core_busy),
      .status_key_done    (status_key_done),
-@@ -212,7 +223,11 @@
+@@ -212,7 +224,11 @@
      .key_start          (key_start),
      .reserve            (reserve),
      .space              (space),
@@ -386,7 +388,17 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
    );
  
    // The loader and the evaluator share the polynomial and support memories by phase, which also keeps the enables
-@@ -266,21 +281,46 @@
+@@ -245,7 +261,8 @@
+     .support_address     (loader_support_address),
+     .support_write_data  (loader_support_write_data),
+     .load_done           (load_done),
+-    .load_error          (load_error)
++    .load_error          (load_error),
++    .dropping            (frame_dropping)
+   );
+ 
+   kgen_evaluator u_evaluator (
+@@ -266,21 +283,46 @@
      .word_last          (word_last)
    );
  
@@ -441,7 +453,7 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
      .read_data   (support_read_data)
    );
  
-@@ -291,19 +331,31 @@
+@@ -291,28 +333,37 @@
    assign identity_row = source_column[9:0] - 10'd768;
    assign identity_data = (source_word == identity_row[9:6]) ? (64'd1 << identity_row[5:0]) : 64'd0;
  
@@ -450,9 +462,11 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
 +  logic [3:0]  sweep_word;
 +  logic [10:0] sweep_column;
 +
++  // During a core reset the bus carries the zeroizer's words alone.
    always_ff @(posedge core_clk) begin
      if (core_reset) begin
-       bus_valid[0] <= 1'b0;
+-      bus_valid[0] <= 1'b0;
++      bus_valid[0] <= sweep_valid;
      end else begin
 -      bus_valid[0] <= word_valid || source_identity;
 +      bus_valid[0] <= word_valid || source_identity || sweep_valid;
@@ -478,7 +492,17 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
    end
  
    for (genvar stage = 1; stage < 4; stage++) begin : gen_bus
-@@ -432,6 +484,32 @@
+     always_ff @(posedge core_clk) begin
+-      if (core_reset) begin
+-        bus_valid[stage] <= 1'b0;
+-      end else begin
+-        bus_valid[stage] <= bus_valid[stage-1];
+-      end
++      bus_valid[stage] <= bus_valid[stage-1];
+     end
+ 
+     always_ff @(posedge core_clk) begin
+@@ -432,6 +483,33 @@
      end
    end
  
@@ -488,6 +512,7 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
 +  ) u_zeroizer (
 +    .clock              (core_clk),
 +    .reset              (core_reset),
++    .control_reset_n    (ctrl_rst_n),
 +    .candidate_start    (candidate_start),
 +    .candidate_end      (candidate_end),
 +    .busy               (zeroize_busy),
@@ -511,6 +536,63 @@ diff -ruN a/rtl/kgen.sv b/rtl/kgen.sv
    // matrix memories, band b of tile t
    kgen_sram_256x256 u_band0_tile0 (
      .clock       (core_clk),
+diff -ruN a/rtl/kgen_lane.sv b/rtl/kgen_lane.sv
+--- a/rtl/kgen_lane.sv
++++ b/rtl/kgen_lane.sv
+@@ -118,9 +118,10 @@
+   for (genvar slot = 0; slot < TILES; slot++) begin : gen_control
+     for (genvar band = 0; band < 3; band++) begin : gen_band
+       always_ff @(posedge clock) begin
++        // The zeroizer's fill words still write the tiles during a core reset.
+         if (reset) begin
+           read_request[slot][band] <= 1'b0;
+-          tile_write_enable[slot][band] <= 1'b0;
++          tile_write_enable[slot][band] <= fill_write && fill_tile[slot];
+         end else begin
+           read_request[slot][band] <= read_tile[slot];
+           tile_write_enable[slot][band] <= (store_eliminate && store_tile[slot]) || (fill_write && fill_tile[slot]);
+diff -ruN a/rtl/kgen_loader.sv b/rtl/kgen_loader.sv
+--- a/rtl/kgen_loader.sv
++++ b/rtl/kgen_loader.sv
+@@ -2,8 +2,8 @@
+ // After load_start we take 22 polynomial beats and 1,163 support beats and write them to the two memories. The
+ // stream pins go straight into flops, so every decision is made one cycle after the beat, and tready is formed
+ // from registers only. Each polynomial beat holds tready low for two cycles while its three coefficients are
+-// written one a cycle. From a malformed beat on, the frame is read to its tlast with no more writes, and then
+-// load_error is raised.
++// written one a cycle. A malformed beat raises load_error at once, and the rest of the frame is read to its
++// tlast with no more writes.
+ module kgen_loader (
+   input  logic        clock,
+   input  logic        reset,
+@@ -19,7 +19,8 @@
+   output logic [10:0] support_address,
+   output logic [38:0] support_write_data,
+   output logic        load_done,
+-  output logic        load_error
++  output logic        load_error,
++  output logic        dropping
+ );
+ 
+   // beat numbers from 0
+@@ -83,7 +84,7 @@
+       load_error <= 1'b0;
+     end else begin
+       load_done <= frame_end && !failed && !beat_error;
+-      load_error <= frame_end && (failed || beat_error);
++      load_error <= beat && beat_error && !failed;
+       if (load_start) begin
+         loading <= 1'b1;
+         poly_phase <= 1'b1;
+@@ -107,6 +108,8 @@
+     end
+   end
+ 
++  assign dropping = loading && failed;
++
+   // Polynomial writes, one coefficient a cycle. Both addresses start at all ones, so the first write goes to 0.
+   logic [23:0] pending;
+   logic [1:0]  pending_count;
 diff -ruN a/rtl/kgen_regs.sv b/rtl/kgen_regs.sv
 --- a/rtl/kgen_regs.sv
 +++ b/rtl/kgen_regs.sv
@@ -599,20 +681,111 @@ diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
      end else begin
        command_address <= batch_address;
      end
+diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
+--- a/rtl/kgen_sweep_interval.sv
++++ b/rtl/kgen_sweep_interval.sv
+@@ -0,0 +1,86 @@
++// Addresses still to be swept: one interval on a circle of SIZE addresses, from low up to high, and
++// after a restart the rest of the circle, which takes the interval's place once it is empty. Each take
++// writes one address from the top or the bottom, and the count of writes still owed falls by one.
++module kgen_sweep_interval #(
++  parameter int SIZE = 2048,
++  localparam int WIDTH = $clog2(SIZE),
++  localparam int COUNT_WIDTH = $clog2(SIZE + 1)
++) (
++  input  logic                   clock,
++  input  logic                   fresh,
++  input  logic                   restart,
++  input  logic                   take,
++  input  logic                   top,
++  output logic [WIDTH-1:0]       address,
++  output logic                   owed,
++  output logic                   last
++);
++
++  localparam logic [WIDTH-1:0] LAST_ADDRESS = WIDTH'(SIZE - 1);
++
++  function automatic logic [WIDTH-1:0] increment(input logic [WIDTH-1:0] value);
++    return value == LAST_ADDRESS ? '0 : value + 1'b1;
++  endfunction
++
++  function automatic logic [WIDTH-1:0] decrement(input logic [WIDTH-1:0] value);
++    return value == '0 ? LAST_ADDRESS : value - 1'b1;
++  endfunction
++
++  // no reset: a fresh sweep or a restart sets every register that decides the schedule
++  logic [WIDTH-1:0]       low;
++  logic [WIDTH-1:0]       high;
++  logic                   empty;
++  logic [WIDTH-1:0]       rest_low;
++  logic [WIDTH-1:0]       rest_high;
++  logic                   rest_valid;
++  logic [COUNT_WIDTH-1:0] count;
++
++  assign address = top ? high : low;
++  assign owed = count != '0;
++  assign last = count <= COUNT_WIDTH'(1);
++
++  // A take from the bottom or the top, or of the last address, when the rest follows. A restart comes in a
++  // cycle without a take, so the rest is the complement of the interval as it stands.
++  logic             single;
++  logic [WIDTH-1:0] next_low;
++  logic [WIDTH-1:0] next_high;
++
++  assign single = low == high;
++  assign next_low = increment(low);
++  assign next_high = decrement(high);
++
++  always_ff @(posedge clock) begin
++    if (fresh) begin
++      low <= '0;
++      high <= LAST_ADDRESS;
++      empty <= 1'b0;
++      rest_valid <= 1'b0;
++      count <= COUNT_WIDTH'(SIZE);
++    end else if (restart) begin
++      if (empty) begin
++        low <= increment(high);
++        high <= decrement(low);
++      end
++      empty <= 1'b0;
++      rest_low <= increment(high);
++      rest_high <= decrement(low);
++      rest_valid <= !empty;
++      count <= COUNT_WIDTH'(SIZE);
++    end else if (take) begin
++      count <= count == '0 ? '0 : count - 1'b1;
++      if (single && rest_valid) begin
++        low <= rest_low;
++        high <= rest_high;
++        rest_valid <= 1'b0;
++      end else begin
++        if (top) begin
++          high <= next_high;
++        end else begin
++          low <= next_low;
++        end
++        empty <= empty || single;
++      end
++    end
++  end
++
++endmodule
 diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 --- a/rtl/kgen_zeroizer.sv
 +++ b/rtl/kgen_zeroizer.sv
-@@ -0,0 +1,165 @@
+@@ -0,0 +1,257 @@
 +// Memory zeroizer.
-+// After every candidate and every core reset we write zeros to every address of the support, polynomial and
-+// matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error (CHECK). The support and
-+// polynomial SRAMs are driven through their pin selects, one address a cycle, and the matrix through the column
-+// bus fill path, whose lanes write one tile address a cycle once their write registers hold zeros.
++// After every candidate and at every core reset we write zeros to every address of the support,
++// polynomial and matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error
++// (CHECK). The sweep keeps running through a core reset: it writes the top of the pending interval while
++// the reset is held and the bottom otherwise, one support address and at most one matrix column a cycle.
 +module kgen_zeroizer #(
 +  parameter int LANES = 3
 +) (
 +  input  logic              clock,
 +  input  logic              reset,
++  input  logic              control_reset_n,
 +
 +  // sequencer
 +  input  logic              candidate_start,
@@ -643,78 +816,172 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +  output logic              zeroize_checked
 +);
 +
-+  localparam logic [11:0] LAST_SWEEP_STEP = 12'd2047;
 +  localparam logic [11:0] LAST_CHECK_STEP = 12'd2049;
 +  localparam logic [3:0]  LAST_WORD = 4'd11;
 +
 +  typedef enum logic [1:0] {
 +    IDLE,
 +    SWEEP,
-+    CHECK
++    CHECK,
++    HELD
 +  } state_t;
 +
++  // The core reset reaches the zeroizer through a register of its own, one cycle later than the rest of
++  // the core, which keeps the reset tree's delay off the pointer paths. The control reset is synchronized
++  // here a second time. Seen during a core reset, it makes the sweep restart at the release, because at
++  // power-up both pins are low and these flops hold anything.
++  logic held_reset;
++  logic control_reset;
++  logic reset_copy;
++  logic ctrl_seen;
++
++  kgen_sync u_control_reset_sync (
++    .clock(clock),
++    .d    (!control_reset_n),
++    .q    (control_reset)
++  );
++
++  always_ff @(posedge clock) begin
++    held_reset <= reset;
++    reset_copy <= held_reset;
++    ctrl_seen <= held_reset && (ctrl_seen || control_reset);
++  end
++
++  // State, with no reset of its own. A reset that finds no sweep starts one, a reset that finds one
++  // carries it on, and HELD waits for the release once a sweep has ended inside a reset.
 +  state_t      state;
 +  logic [11:0] step;
++  logic        restart;
++  logic        fresh;
++  logic        sweeping;
++  logic        sweep_end;
 +
-+  // State and step. The busy level to the sequencer has a flop of its own, a copy of state != IDLE, so that the
-+  // start path does not share the pin selects' fan-out.
++  assign sweeping = state == SWEEP;
++  assign restart = !held_reset && reset_copy && ctrl_seen;
++  assign fresh = !restart && (held_reset ? (state == IDLE || state == CHECK || (state == HELD && !reset_copy))
++                                    : (state == IDLE && candidate_end));
++
 +  always_ff @(posedge clock) begin
-+    if (reset) begin
++    if (restart || fresh) begin
 +      state <= SWEEP;
-+      step <= 12'd0;
 +      busy <= 1'b1;
 +    end else begin
 +      case (state)
 +        SWEEP: begin
-+          step <= step == LAST_SWEEP_STEP ? 12'd0 : step + 12'd1;
++          if (sweep_end) begin
++            state <= held_reset ? HELD : CHECK;
++          end
 +          busy <= 1'b1;
-+          if (step == LAST_SWEEP_STEP) begin
++        end
++        HELD: begin
++          if (!held_reset) begin
 +            state <= CHECK;
 +          end
++          busy <= 1'b1;
 +        end
 +        CHECK: begin
-+          step <= step + 12'd1;
-+          busy <= step != LAST_CHECK_STEP;
 +          if (step == LAST_CHECK_STEP) begin
 +            state <= IDLE;
 +          end
++          busy <= step != LAST_CHECK_STEP;
 +        end
 +        default: begin
-+          step <= 12'd0;
-+          busy <= candidate_end;
-+          state <= candidate_end ? SWEEP : IDLE;
++          busy <= 1'b0;
 +        end
 +      endcase
 +    end
 +  end
 +
-+  // support and polynomial pins
-+  assign memory_select = state == SWEEP || state == CHECK;
-+  assign memory_write_enable = state == SWEEP;
-+  assign memory_read_enable = state == CHECK && !step[11];
-+  assign memory_address = step[10:0];
-+
-+  // Matrix sweep words. The stream waits two cycles, so that the last writes of a failed pass have left the lanes'
-+  // write registers before the first zero word shifts into them. The first column of each lane goes as all twelve
-+  // words to clear its write register, every other column as word 11 alone.
-+  logic stream_wait;
-+  logic next_full;
-+
-+  assign stream_wait = step[11:1] == 11'd0;
-+  assign sweep_valid = state == SWEEP && !stream_wait && sweep_column[10:9] != 2'b11;
-+  assign next_full = sweep_column[7:0] == 8'hff && sweep_column[10:8] < 3'(LANES - 1);
-+
 +  always_ff @(posedge clock) begin
-+    if (reset || state != SWEEP || stream_wait) begin
-+      sweep_column <= 11'd0;
-+      sweep_word <= 4'd0;
-+    end else if (sweep_valid) begin
-+      if (sweep_word == LAST_WORD) begin
-+        sweep_column <= sweep_column + 11'd1;
-+        sweep_word <= next_full ? 4'd0 : LAST_WORD;
-+      end else begin
-+        sweep_word <= sweep_word + 4'd1;
++    if (state == CHECK) begin
++      step <= step + 12'd1;
++    end else begin
++      step <= 12'd0;
++    end
++  end
++
++  // support and polynomial addresses, one a cycle in SWEEP
++  logic [10:0] support_address;
++  logic        support_last;
++
++  kgen_sweep_interval #(
++    .SIZE(2048)
++  ) u_support_interval (
++    .clock  (clock),
++    .fresh  (fresh),
++    .restart(restart),
++    .take   (sweeping && !restart),
++    .top    (held_reset),
++    .address(support_address),
++    .owed   (),
++    .last   (support_last)
++  );
++
++  assign sweep_end = sweeping && !restart && support_last;
++
++  assign memory_select = state != IDLE;
++  assign memory_write_enable = sweeping && !restart;
++  assign memory_read_enable = state == CHECK && !step[11];
++  assign memory_address = state == CHECK ? step[10:0] : support_address;
++
++  // Matrix sweep words. After a fresh sweep the stream waits, so that the last writes of a failed pass
++  // have left the lanes' write registers before the first zero word shifts into them. A lane's first
++  // column goes as all twelve words to clear its write register, every other column as word 11 alone.
++  logic             stream_wait;
++  logic             column_pick;
++  logic             column_owed;
++  logic [10:0]      column_address;
++  logic [2:0]       column_tile;
++  logic [LANES-1:0] lane_clear;
++  logic [LANES-1:0] column_lane;
++  logic             full_column;
++
++  assign column_pick = sweeping && !restart && !stream_wait && (!sweep_valid || sweep_word == LAST_WORD);
++  assign column_tile = column_address[10:8];
++
++  always_comb begin
++    column_lane = '0;
++    for (int lane = 0; lane < LANES; lane++) begin
++      for (int tile = lane; tile < 8; tile += LANES) begin
++        if (column_tile == 3'(tile)) begin
++          column_lane[lane] = 1'b1;
++        end
 +      end
++    end
++  end
++
++  assign full_column = (column_lane & lane_clear) == '0;
++
++  kgen_sweep_interval #(
++    .SIZE(1536)
++  ) u_column_interval (
++    .clock  (clock),
++    .fresh  (fresh),
++    .restart(restart),
++    .take   (column_pick && column_owed),
++    .top    (held_reset),
++    .address(column_address),
++    .owed   (column_owed),
++    .last   ()
++  );
++
++  // Outside SWEEP the stream stops at once. The matrix ends at least 450 cycles before the support
++  // SRAM, so this never cuts a column, and it makes the valid flop known from the sweep's end on.
++  always_ff @(posedge clock) begin
++    stream_wait <= fresh;
++    if (fresh || !sweeping) begin
++      sweep_valid <= 1'b0;
++    end else if (column_pick) begin
++      sweep_valid <= column_owed;
++      sweep_column <= column_address;
++      sweep_word <= full_column ? 4'd0 : LAST_WORD;
++    end else if (sweep_word != LAST_WORD) begin
++      sweep_word <= sweep_word + 4'd1;
++    end
++    if (fresh || restart) begin
++      lane_clear <= '0;
++    end else if (column_pick && column_owed) begin
++      lane_clear <= lane_clear | column_lane;
 +    end
 +  end
 +
@@ -722,15 +989,15 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +  assign check_read = state == CHECK && step[11:8] == 4'd0;
 +  assign check_address = step[7:0];
 +
-+  // Read-back checks. A support and polynomial read is valid one cycle after it, a matrix read four cycles after
-+  // its command, when the lanes' read registers hold it.
++  // Read-back checks. A support and polynomial read is valid one cycle after it, a matrix read four
++  // cycles after its command, when the lanes' read registers hold it.
 +  logic             memory_check;
 +  logic             memory_nonzero;
 +  logic [3:0]       check_delay;
 +  logic [LANES-1:0] lane_nonzero;
 +
 +  always_ff @(posedge clock) begin
-+    if (reset) begin
++    if (held_reset) begin
 +      memory_check <= 1'b0;
 +      memory_nonzero <= 1'b0;
 +      check_delay <= 4'd0;
@@ -747,22 +1014,19 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +
 +  // status
 +  always_ff @(posedge clock) begin
-+    if (reset) begin
++    if (held_reset || candidate_start || restart) begin
 +      zeroized <= 1'b0;
-+      zeroize_error <= 1'b0;
++    end else if (sweep_end || state == HELD) begin
++      zeroized <= 1'b1;
++    end
++    if (held_reset || candidate_start) begin
 +      zeroize_checked <= 1'b0;
++    end else if (state == CHECK && step == LAST_CHECK_STEP) begin
++      zeroize_checked <= 1'b1;
++    end
++    if (held_reset) begin
++      zeroize_error <= 1'b0;
 +    end else begin
-+      if (candidate_start) begin
-+        zeroized <= 1'b0;
-+        zeroize_checked <= 1'b0;
-+      end else begin
-+        if (state == SWEEP && step == LAST_SWEEP_STEP) begin
-+          zeroized <= 1'b1;
-+        end
-+        if (state == CHECK && step == LAST_CHECK_STEP) begin
-+          zeroize_checked <= 1'b1;
-+        end
-+      end
 +      zeroize_error <= zeroize_error || memory_nonzero || lane_nonzero != '0;
 +    end
 +  end

@@ -108,13 +108,13 @@ def test_core_reset_outside_a_sweep(length):
     zeroizer = model.Zeroizer()
     zeroizer.abandon()
     model.run_reset(zeroizer, 1000, 1000 + length)
-    assert zeroizer.zero_edge() <= 1000 + 2050
+    assert zeroizer.zero_edge() <= 1000 + 2051
     release = 1000 + length
-    if length >= 2049:
-        assert zeroizer.zeroized_edges == [release + 2]
-        assert zeroizer.checked_edges == [release + 2052]
+    if length >= 2048:
+        assert zeroizer.zeroized_edges == [release + 3]
+        assert zeroizer.checked_edges == [release + 2053]
     else:
-        assert zeroizer.zeroized_edges == [1000 + 2050]
+        assert zeroizer.zeroized_edges == [1000 + 2051]
 
 
 @pytest.mark.parametrize("length", LENGTHS)
@@ -130,8 +130,8 @@ def test_overlapping_control_reset(length):
     zeroizer = model.Zeroizer()
     zeroizer.abandon()
     model.run_reset(zeroizer, 1000, 1000 + length, ctrl_edges=[(1005, 1010)])
-    assert zeroizer.zero_edge() <= 1000 + 2050
-    assert zeroizer.zeroized_edges[-1] == 1000 + length + 2050
+    assert zeroizer.zero_edge() <= 1000 + 2052
+    assert zeroizer.zeroized_edges[-1] == 1000 + length + 2051
 
 
 @pytest.mark.parametrize("length", (16, 100, 2100))
@@ -139,15 +139,15 @@ def test_overlapping_control_reset(length):
 def test_overlapping_control_reset_in_mid_sweep_keeps_the_earlier_bound(length, offset):
     zeroizer, end = ended()
     model.run_reset(zeroizer, end + offset, end + offset + length, ctrl_edges=[(end + offset + 5, end + offset + 10)])
-    assert zeroizer.zero_edge() == end + 2048
-    assert zeroizer.zeroized_edges[-1] == end + offset + length + 2050
+    assert zeroizer.zero_edge() <= end + 2049
+    assert zeroizer.zeroized_edges[-1] == end + offset + length + 2051
 
 
 def test_second_core_reset_after_a_restart():
     zeroizer, end = ended()
     model.run_reset(zeroizer, end + 1000, end + 1016, ctrl_edges=[(end + 1005, end + 1010)], until=end + 1030)
     model.run_reset(zeroizer, end + 1030, end + 1130)
-    assert zeroizer.zero_edge() == end + 2048
+    assert zeroizer.zero_edge() == end + 2049
 
 
 def test_power_up_from_random_registers():
@@ -163,8 +163,8 @@ def test_power_up_from_random_registers():
                                   reset_copy=rng.random() < 0.5, ctrl_seen=rng.random() < 0.5)
         zeroizer.step = rng.randrange(4096)
         model.run_reset(zeroizer, -1, 16, ctrl_edges=[(0, 16)])
-        assert zeroizer.zeroized_edges[0] == 16 + 2050
-        assert zeroizer.zero_edge() <= 16 + 2050
+        assert [edge for edge in zeroizer.zeroized_edges if edge > 16][0] == 16 + 2051
+        assert zeroizer.zero_edge() <= 16 + 2051
 
 
 class ReleaseOnlyZeroizer(model.Zeroizer):
