@@ -211,15 +211,28 @@ written from the ECO database into its own views folder.
 What software and the top see change is in the interface document (STATUS, Zeroization):
 
 * STATUS gains ZEROIZED (bit 5), ZEROIZE_ERROR (bit 6) and ZEROIZE_CHECKED (bit 7).
-* After every candidate and every core reset the block writes zeros to its 20 key-material SRAMs in
-  2,048 core cycles and then reads them back in 2,050 more. A START is refused with SLVERR until
+* After every candidate and at every core reset the block writes zeros to its 20 key-material SRAMs
+  in 2,048 core cycles and then reads them back in 2,050 more. A START is refused with SLVERR until
   ZEROIZED is 1, and one written during the read-back is held until the read-back ends. A host that
   used to write START as soon as a candidate ended must now wait for ZEROIZED, or for
-  ZEROIZE_CHECKED if it wants the read-back's verdict first. After a core reset the first START is
-  accepted about 2,050 core cycles (2.4 us) after the release at the earliest.
-* The SRAMs keep their contents while ``core_rst_n`` is held low, because the logic that clears them
-  is in reset too. The 2,100-cycle bound is counted from the release. A tamper response that uses
-  the core reset should release it promptly: with a pulse of 53 core cycles or less the bound also
-  holds from the assertion.
-* A frame with a format error ends, and is swept, at its ``tlast`` beat. The DMA must not stall a
-  frame indefinitely, because the SRAMs hold what was loaded until the frame ends.
+  ZEROIZE_CHECKED if it wants the read-back's verdict first.
+
+Release 1.1 of the ECO changes the following against release 1.0. No port, register or bit is added
+or removed, and the abstract is the same.
+
+* The sweep runs while ``core_rst_n`` is held low, so every SRAM address is zero within 2,051 core
+  cycles of the first edge that samples the pin low, however long the reset lasts (2,052 where a
+  control reset overlaps it). Release 1.0 counted the bound from the release. The core clock must
+  run during a core reset.
+* After a core reset, ZEROIZED is set when the sweep ends, and at once (edge R + 3) where the sweep
+  ended during the reset, so a long tamper reset leaves the block ready sooner than in release 1.0.
+  Where the control reset was asserted during the core reset, as at power-up, the block writes every
+  address once more after the release and sets ZEROIZED on edge R + 2,051.
+* ``ctrl_rst_n`` gains a second load, a two-flop synchronizer in the core clock domain, with the
+  same one-core-period bound from the pin as the first (constraints, resets). At power-up both reset
+  pins must be low together.
+* A format error ends the candidate three core edges after the bad beat, with FORMAT_ERROR, its
+  event and BUSY = 0, while ``s_axis_tready`` stays in the load's pattern until the frame's ``tlast``
+  has been taken and dropped. The DMA may stall the rest of a bad frame for any time: nothing of it
+  is written, and a START accepted meanwhile is held until the frame's end. Release 1.0 ended the
+  candidate at ``tlast``.

@@ -650,7 +650,10 @@ core therefore synchronizes ``ctrl_rst_n`` a second time, in its own domain (``k
 flops), and sets ``ctrl_seen`` in every cycle of a core reset in which that copy is asserted.
 ``ctrl_seen`` is cleared in every cycle without core reset. On the first cycle after a core reset
 with ``ctrl_seen`` set, the zeroizer restarts its sweep. The count is then known, so ZEROIZED is set
-2,048 cycles later, after every address has been written once more, whatever the pointers held. The
+2,048 cycles later, after every address has been written once more, whatever the pointers held: the
+restart takes the interval's size afresh from its pointers and brings a column pointer that lies
+outside the 1,536 columns back into them, because after a power-up nothing else says what they
+mean. The
 restart keeps the pending interval first, and only its own cycle writes nothing, so a control reset
 that overlaps a core reset delays a pending address by one cycle at most.
 
@@ -675,28 +678,25 @@ Register            Bits    Use
 ==================  ======  ==============================================================
 state               2       IDLE, SWEEP, CHECK, HELD; no reset
 held reset          1       ``core_reset`` one cycle later, the zeroizer's view of it
-busy                1       a copy of state != IDLE for the sequencer's start, so that the
-                            start path does not share the fan-out of the pin selects
-count               12      support writes still owed in SWEEP (2,048..0)
-low, high           11, 11  support interval, low up to high on the circle
-empty               1       the support interval is empty
-rest low, high      11, 11  the second support interval after a restart
-rest valid          1       the second interval is still to come
-step                12      read-back step in CHECK (0..2,049, the last two for the
-                            pipeline)
-column count        11      matrix columns still owed (1,536..0)
-column low, high    11, 11  matrix interval on the circle of 1,536 columns
-column empty        1       the matrix interval is empty
-column rest         11, 11  the second matrix interval after a restart
-column rest valid   1       the second interval is still to come
-bus column          11      matrix column of the bus word in flight, tile in bits 10:8
-bus word            4       its word number
-bus valid           1       a bus word is in flight
-lane clear          LANES   each lane's write register is known zero
-stream wait         1       holds the matrix stream after a fresh sweep starts
+direction           2       two more copies of it, the top-or-bottom select of each interval
 reset copy          1       the held reset one cycle later, for the first cycle after a reset
 control reset sync  2       ``ctrl_rst_n`` synchronized to ``core_clk``
 ctrl_seen           1       the control reset was seen during this core reset
+busy                1       a copy of state != IDLE for the sequencer's start, so that the
+                            start path does not share the fan-out of the pin selects
+step                12      read-back step in CHECK (0..2,049, the last two for the
+                            pipeline)
+support interval    73      low and high (11 each), its size (12) with flags for one and
+                            none left, the rest's low and high (11 each) and a flag that it
+                            is still to come, and the count of writes owed (12) with flags
+                            for none and one left
+column interval     71      the same for the 1,536 columns, with 11-bit size and count
+bus column          11      matrix column of the bus word in flight, tile in bits 10:8
+bus word            4       its word number
+bus valid           1       a bus word is in flight
+word done           1       no word is in flight, or it is its column's word 11
+lane clear          LANES   each lane's write register is known zero
+stream wait         1       holds the matrix stream after a fresh sweep starts
 check delay         4       the matrix read command, delayed to the cycle in which its words
                             stand in the lanes' read registers
 memory check        1       a support and polynomial read in the previous cycle, so their data
@@ -708,7 +708,8 @@ zeroize error       1       STATUS.ZEROIZE_ERROR, sticky until a core reset (rev
 zeroize checked     1       STATUS.ZEROIZE_CHECKED (review item E4)
 ==================  ======  ==============================================================
 
-That is 167 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
+The flags hold compares of the sizes and counts, made one cycle ahead, so that no compare lies on
+the pointers' own paths. That is 199 flops with three lanes. ZEROIZED is set on the edge that takes the last support write of
 a sweep that ends outside a reset, or on the first edge after a reset that leaves HELD. ZEROIZED
 and ZEROIZE_CHECKED are cleared on the edge at which the core takes a start, together with the
 result bits, and by a core reset, in every cycle of it, so ZEROIZED reads 0 from the start of a
@@ -945,27 +946,36 @@ and the core takes it on edge E + 4,099.
 Cost and placement
 ------------------
 
-The new logic is the zeroizer (42 flops, its counters and decodes), the OR trees over the three lanes'
-read registers (2,304 inputs), and one select at each drive point: the 81 column bus stage-0 flops,
-the sequencer's lane command flops, and the address, write-data and enable pins of the support and
-polynomial SRAMs. The masked start request reaches every register that takes a start (the phase, the
-acknowledge, the busy and result bits, CANDIDATES and the load start), and the register file gets
-the three STATUS bits and the refusal. We estimated about 1,200 cells, of which the OR trees take
-about 600. Synthesis at the slow corner, with the settings of the frozen design, gives the following.
+The new logic is the zeroizer (199 flops, its intervals, counters and decodes), the OR trees over the
+three lanes' read registers (2,304 inputs), and one select at each drive point: the 81 column bus
+stage-0 flops, the sequencer's lane command flops, and the address, write-data and enable pins of the
+support and polynomial SRAMs. The masked start request reaches every register that takes a start
+(the phase, the acknowledge, the busy and result bits, CANDIDATES and the load start), and the
+register file gets the three STATUS bits and the refusal. Release 1.1 adds the intervals and the
+restart, and changes the reset terms of the bus valid flops, the 18 tile write enables and the
+loader's error flop. Synthesis at the slow corner, with the settings of the frozen design, gives the
+following.
 
 =====================  ========  =========  ====================
 Netlist                Cells     Flops      Cell area (um2)
 =====================  ========  =========  ====================
 frozen (RTL freeze)    91,571    23,551     14,071
-with the zeroizer      92,669    23,593     14,192
-difference             +1,098    +42        +121
+ECO, release 1.0       92,669    23,593     14,192
+ECO, release 1.1       93,963    23,750     14,307
+1.1 against frozen     +2,392    +199       +236
 =====================  ========  =========  ====================
 
-Synthesis estimates the new paths with at least 210 ps of slack on ideal clocks. Each lane's OR
-tree and lane nonzero flop belong in that lane's channel beside the read register, and the rest
-near the column bus source in the west part of the core. The ECO stage swaps
-the new flops to scan flops and stitches them into the 16 chains, which stay within one flop of each
-other, and the scan-shift check runs on the ECO netlist (review item E7).
+The intervals first had their compares on the pointers' own paths, twelve gates deep, and the routed
+ECO missed setup by 124 ps on them. With the compares registered one cycle ahead and the reset taken
+through the zeroizer's own register, synthesis puts the worst new path at -28 ps on its estimate of
+the wires, and the layout ECO closes it by sizing (see the ECO's run record). Each lane's OR tree
+and lane nonzero flop belong in that lane's channel beside the read register, and the rest in the
+west channel between the support and polynomial SRAMs and tile 0, where the frozen placement leaves
+room; the layout ECO guides the zeroizer's registers there and spreads the new cells so that no
+placement bin passes 72% (the dense lane channels, whose tracks the frozen routes fill, overflowed
+by 875 gcell edges when the zeroizer's cells gathered there). The ECO stage swaps the new flops to
+scan flops and stitches them into the 16 chains, which stay within one flop of each other, and the
+scan-shift check runs on the ECO netlist (review item E7).
 
 What a sweep leaves in registers
 --------------------------------

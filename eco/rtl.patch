@@ -684,7 +684,7 @@ diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
 diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
 --- a/rtl/kgen_sweep_interval.sv
 +++ b/rtl/kgen_sweep_interval.sv
-@@ -0,0 +1,86 @@
+@@ -0,0 +1,127 @@
 +// Addresses still to be swept: one interval on a circle of SIZE addresses, from low up to high, and
 +// after a restart the rest of the circle, which takes the interval's place once it is empty. Each take
 +// writes one address from the top or the bottom, and the count of writes still owed falls by one.
@@ -704,68 +704,109 @@ diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
 +);
 +
 +  localparam logic [WIDTH-1:0] LAST_ADDRESS = WIDTH'(SIZE - 1);
++  localparam bit WRAPS = SIZE == 2 ** WIDTH;
 +
 +  function automatic logic [WIDTH-1:0] increment(input logic [WIDTH-1:0] value);
++    if (WRAPS) begin
++      return value + 1'b1;
++    end
 +    return value == LAST_ADDRESS ? '0 : value + 1'b1;
 +  endfunction
 +
 +  function automatic logic [WIDTH-1:0] decrement(input logic [WIDTH-1:0] value);
++    if (WRAPS) begin
++      return value - 1'b1;
++    end
 +    return value == '0 ? LAST_ADDRESS : value - 1'b1;
 +  endfunction
 +
-+  // no reset: a fresh sweep or a restart sets every register that decides the schedule
++  // addresses from first up to last on the circle, SIZE where last is just below first
++  function automatic logic [COUNT_WIDTH-1:0] span(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] last);
++    logic [COUNT_WIDTH-1:0] difference;
++    difference = COUNT_WIDTH'(last) - COUNT_WIDTH'(first) + 1'b1;
++    if (last < first) begin
++      difference = difference + COUNT_WIDTH'(SIZE);
++    end
++    return difference == '0 ? COUNT_WIDTH'(SIZE) : difference;
++  endfunction
++
++  // No reset: a fresh sweep or a restart sets every register that decides the schedule. The flags
++  // hold compares of the sizes and the count, so that no compare lies on the pointers' own paths.
 +  logic [WIDTH-1:0]       low;
 +  logic [WIDTH-1:0]       high;
++  logic [COUNT_WIDTH-1:0] size;
++  logic                   single;
 +  logic                   empty;
 +  logic [WIDTH-1:0]       rest_low;
 +  logic [WIDTH-1:0]       rest_high;
 +  logic                   rest_valid;
 +  logic [COUNT_WIDTH-1:0] count;
++  logic                   count_owed;
++  logic                   count_last;
 +
 +  assign address = top ? high : low;
-+  assign owed = count != '0;
-+  assign last = count <= COUNT_WIDTH'(1);
 +
-+  // A take from the bottom or the top, or of the last address, when the rest follows. A restart comes in a
-+  // cycle without a take, so the rest is the complement of the interval as it stands.
-+  logic             single;
-+  logic [WIDTH-1:0] next_low;
-+  logic [WIDTH-1:0] next_high;
++  // pointers as a restart takes them, inside the circle whatever a power-up left in them
++  logic [WIDTH-1:0] circle_low;
++  logic [WIDTH-1:0] circle_high;
 +
-+  assign single = low == high;
-+  assign next_low = increment(low);
-+  assign next_high = decrement(high);
++  assign circle_low = WRAPS || low <= LAST_ADDRESS ? low : '0;
++  assign circle_high = WRAPS || high <= LAST_ADDRESS ? high : LAST_ADDRESS;
++  assign owed = count_owed;
++  assign last = count_last;
 +
 +  always_ff @(posedge clock) begin
 +    if (fresh) begin
 +      low <= '0;
 +      high <= LAST_ADDRESS;
++      size <= COUNT_WIDTH'(SIZE);
++      single <= 1'b0;
 +      empty <= 1'b0;
 +      rest_valid <= 1'b0;
 +      count <= COUNT_WIDTH'(SIZE);
++      count_owed <= 1'b1;
++      count_last <= 1'b0;
 +    end else if (restart) begin
++      // The rest is the complement of the interval, or the whole circle once the interval is empty.
++      // The size is taken afresh from the pointers, because after a power-up nothing else says it.
++      rest_low <= increment(circle_high);
++      rest_high <= decrement(circle_low);
 +      if (empty) begin
-+        low <= increment(high);
-+        high <= decrement(low);
++        low <= increment(circle_high);
++        high <= decrement(circle_low);
++        size <= COUNT_WIDTH'(SIZE);
++        single <= 1'b0;
++      end else begin
++        low <= circle_low;
++        high <= circle_high;
++        size <= span(circle_low, circle_high);
++        single <= circle_low == circle_high;
 +      end
 +      empty <= 1'b0;
-+      rest_low <= increment(high);
-+      rest_high <= decrement(low);
 +      rest_valid <= !empty;
 +      count <= COUNT_WIDTH'(SIZE);
++      count_owed <= 1'b1;
++      count_last <= 1'b0;
 +    end else if (take) begin
-+      count <= count == '0 ? '0 : count - 1'b1;
++      count <= count_owed ? count - 1'b1 : count;
++      count_owed <= !count_last;
++      count_last <= count <= COUNT_WIDTH'(2);
 +      if (single && rest_valid) begin
 +        low <= rest_low;
 +        high <= rest_high;
++        size <= count - 1'b1;
++        single <= count == COUNT_WIDTH'(2);
++        empty <= count <= COUNT_WIDTH'(1);
 +        rest_valid <= 1'b0;
 +      end else begin
 +        if (top) begin
-+          high <= next_high;
++          high <= decrement(high);
 +        end else begin
-+          low <= next_low;
++          low <= increment(low);
 +        end
-+        empty <= empty || single;
++        size <= empty ? size : size - 1'b1;
++        single <= size == COUNT_WIDTH'(2);
++        empty <= size <= COUNT_WIDTH'(1);
 +      end
 +    end
 +  end
@@ -774,7 +815,7 @@ diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
 diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 --- a/rtl/kgen_zeroizer.sv
 +++ b/rtl/kgen_zeroizer.sv
-@@ -0,0 +1,257 @@
+@@ -0,0 +1,268 @@
 +// Memory zeroizer.
 +// After every candidate and at every core reset we write zeros to every address of the support,
 +// polynomial and matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error
@@ -826,11 +867,14 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    HELD
 +  } state_t;
 +
-+  // The core reset reaches the zeroizer through a register of its own, one cycle later than the rest of
-+  // the core, which keeps the reset tree's delay off the pointer paths. The control reset is synchronized
++  // The core reset reaches the zeroizer through registers of its own, one cycle later than the rest of
++  // the core, which keeps the reset tree's delay off the pointer paths, with a copy for each interval's
++  // direction. The control reset is synchronized
 +  // here a second time. Seen during a core reset, it makes the sweep restart at the release, because at
 +  // power-up both pins are low and these flops hold anything.
 +  logic held_reset;
++  logic support_top;
++  logic column_top;
 +  logic control_reset;
 +  logic reset_copy;
 +  logic ctrl_seen;
@@ -843,6 +887,8 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +
 +  always_ff @(posedge clock) begin
 +    held_reset <= reset;
++    support_top <= reset;
++    column_top <= reset;
 +    reset_copy <= held_reset;
 +    ctrl_seen <= held_reset && (ctrl_seen || control_reset);
 +  end
@@ -911,7 +957,7 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    .fresh  (fresh),
 +    .restart(restart),
 +    .take   (sweeping && !restart),
-+    .top    (held_reset),
++    .top    (support_top),
 +    .address(support_address),
 +    .owed   (),
 +    .last   (support_last)
@@ -936,7 +982,10 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +  logic [LANES-1:0] column_lane;
 +  logic             full_column;
 +
-+  assign column_pick = sweeping && !restart && !stream_wait && (!sweep_valid || sweep_word == LAST_WORD);
++  // word_done says that no word is in flight or that the word in flight is the column's last
++  logic word_done;
++
++  assign column_pick = sweeping && !restart && !stream_wait && word_done;
 +  assign column_tile = column_address[10:8];
 +
 +  always_comb begin
@@ -959,7 +1008,7 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    .fresh  (fresh),
 +    .restart(restart),
 +    .take   (column_pick && column_owed),
-+    .top    (held_reset),
++    .top    (column_top),
 +    .address(column_address),
 +    .owed   (column_owed),
 +    .last   ()
@@ -971,12 +1020,15 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    stream_wait <= fresh;
 +    if (fresh || !sweeping) begin
 +      sweep_valid <= 1'b0;
++      word_done <= 1'b1;
 +    end else if (column_pick) begin
 +      sweep_valid <= column_owed;
 +      sweep_column <= column_address;
 +      sweep_word <= full_column ? 4'd0 : LAST_WORD;
++      word_done <= !(column_owed && full_column);
 +    end else if (sweep_word != LAST_WORD) begin
 +      sweep_word <= sweep_word + 4'd1;
++      word_done <= sweep_word == LAST_WORD - 4'd1;
 +    end
 +    if (fresh || restart) begin
 +      lane_clear <= '0;
