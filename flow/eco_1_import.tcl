@@ -30,6 +30,7 @@ puts "eco: $swept cells swept, [llength $removed_flops] of them registers"
 
 # Places
 place_near_neighbours $new_cells
+spread_new $new_cells
 legalize_new $new_cells
 
 # Clocks, scan enable and chains

@@ -251,13 +251,36 @@ proc center {inst} {
 set eco_anchor_fanout 40
 set eco_place_rounds 30
 
+# Guides, as {pattern place weight}: a new cell whose name matches counts the point that the proc
+# place gives weight times among its anchors. The zeroizer's registers are wired to each other far more than to frozen cells,
+# so their mean places drift into the dense lane channels, whose tracks the frozen routes fill. They
+# are guided to the west channel east of the support and polynomial SRAMs, where the frozen
+# placement leaves room and where the memory selects and the loader are.
+proc west_channel_point {} {
+  set dbu [[$::block getTech] getDbUnitsPerMicron]
+  set support [[$::block findInst u_support_sram.u_macro] getBBox]
+  set poly [[$::block findInst u_poly_sram.u_macro] getBBox]
+  list [expr {max([$support xMax], [$poly xMax]) + 15 * $dbu}] [expr {([$support yMax] + [$poly yMin]) / 2}]
+}
+set eco_guides {{u_zeroizer.* west_channel_point 6}}
+
+# A new cell wired to a guided register counts that register's place eco_guided_link times, so that
+# the zeroizer's logic stays beside its registers and only its ports cross the SRAM columns.
+set eco_guided_link 3
+
 proc place_near_neighbours {cells} {
   set new [dict create]
   foreach inst $cells {
     dict set new [$inst getName] $inst
   }
+  set guides {}
+  foreach guide $::eco_guides {
+    lassign $guide pattern place weight
+    lappend guides [list $pattern [$place] $weight]
+  }
   set anchors [dict create]
   set links [dict create]
+  set guided [dict create]
   foreach inst $cells {
     set name [$inst getName]
     set points {}
@@ -290,6 +313,13 @@ proc place_near_neighbours {cells} {
         }
       }
     }
+    foreach guide $guides {
+      lassign $guide pattern point weight
+      if {[string match $pattern $name]} {
+        lappend points {*}[lrepeat $weight $point]
+        dict set guided $name 1
+      }
+    }
     dict set anchors $name $points
     dict set links $name $neighbours
   }
@@ -305,7 +335,8 @@ proc place_near_neighbours {cells} {
     set next [dict create]
     dict for {name points} $anchors {
       foreach other [dict get $links $name] {
-        lappend points [dict get $places $other]
+        set weight [expr {[dict exists $guided $other] ? $::eco_guided_link : 1}]
+        lappend points {*}[lrepeat $weight [dict get $places $other]]
       }
       dict set next $name [expr {[llength $points] > 0 ? [mean_point $points] : [dict get $places $name]}]
     }
@@ -333,6 +364,86 @@ proc mean_point {points} {
     set sum_y [expr {$sum_y + $y}]
   }
   list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# Spreading. The new cells of one cone are wired mostly to each other, so their mean places meet in
+# a few spots, and the legalizer then fills every gap there, which the routes over it cannot serve.
+# Each new cell in turn goes to the nearest bin whose cells stay within eco_spread_density of its
+# area, counting the frozen cells already in it, and the legalizer then works inside those bins.
+set eco_spread_bin 4.32
+set eco_spread_density 0.72
+
+proc spread_new {cells} {
+  set dbu [[$::block getTech] getDbUnitsPerMicron]
+  set bin [expr {int($::eco_spread_bin * $dbu)}]
+  set core [$::block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set columns [expr {([$core xMax] - $x0) / $bin}]
+  set rows [expr {([$core yMax] - $y0) / $bin}]
+  set capacity [expr {$::eco_spread_density * double($bin) * $bin}]
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable [$inst getName] 1
+  }
+
+  # area taken in each bin, by the part of each placed cell that lies in it
+  array set used {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $movable [$inst getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first_column [expr {max(0, ([$box xMin] - $x0) / $bin)}]
+    set last_column [expr {min($columns - 1, ([$box xMax] - 1 - $x0) / $bin)}]
+    set first_row [expr {max(0, ([$box yMin] - $y0) / $bin)}]
+    set last_row [expr {min($rows - 1, ([$box yMax] - 1 - $y0) / $bin)}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      set left [expr {max([$box xMin], $x0 + $column * $bin)}]
+      set right [expr {min([$box xMax], $x0 + ($column + 1) * $bin)}]
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set bottom [expr {max([$box yMin], $y0 + $row * $bin)}]
+        set upper [expr {min([$box yMax], $y0 + ($row + 1) * $bin)}]
+        set key $column,$row
+        set area [expr {double($right - $left) * ($upper - $bottom)}]
+        set used($key) [expr {[info exists used($key)] ? $used($key) + $area : $area}]
+      }
+    }
+  }
+
+  set moved 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lassign [center $inst] x y
+    set home_column [expr {min($columns - 1, max(0, ($x - $x0) / $bin))}]
+    set home_row [expr {min($rows - 1, max(0, ($y - $y0) / $bin))}]
+    set placed 0
+    for {set ring 0} {$ring < 40 && !$placed} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring && !$placed} {incr dx} {
+        foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
+          set column [expr {$home_column + $dx}]
+          set row [expr {$home_row + $dy}]
+          if {$column < 0 || $row < 0 || $column >= $columns || $row >= $rows} {
+            continue
+          }
+          set key $column,$row
+          set taken [expr {[info exists used($key)] ? $used($key) : 0.0}]
+          if {$taken + $area <= $capacity} {
+            set used($key) [expr {$taken + $area}]
+            if {$ring > 0} {
+              $inst setLocation [expr {$x0 + $column * $bin + ($bin - [$master getWidth]) / 2}] \
+                  [expr {$y0 + $row * $bin + ($bin - [$master getHeight]) / 2}]
+              incr moved
+            }
+            set placed 1
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $moved of [llength $cells] new cells spread to bins under [expr {int(100 * $::eco_spread_density)}]% use"
 }
 
 # Legalize only the given cells: every other placed cell is LOCKED for the while and PLACED again after
@@ -402,9 +513,11 @@ proc destroy_wires {names} {
 
 # Detailed routing of the nets without wires. The router can stop on a pin that it finds no access
 # to (DRT-1231) on a net that the ECO did not touch; that net then loses its wires too and the
-# routing runs once more.
+# routing runs once more. A marker that the router leaves is a knot of a few nets: their wires go,
+# and the router takes them again, at most twice, before the stage fails.
 proc eco_detailed_route {report} {
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set reroutes 0
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
     set failed [catch {
       detailed_route -output_drc $report -droute_time_limit $::route_time_limit \
         -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -verbose 1
@@ -412,10 +525,19 @@ proc eco_detailed_route {report} {
     if {!$failed} {
       set markers [count_markers $report]
       puts "route: $markers markers from the router's checker"
-      if {$markers > 0} {
+      if {$markers == 0} {
+        return $markers
+      }
+      if {$reroutes == 2} {
         error "route: $markers markers in $report"
       }
-      return $markers
+      set file [open $report]
+      set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+      close $file
+      destroy_wires [lmap item $names {string range $item 4 end}]
+      puts "route: the [llength $names] nets of the markers lose their wires and are routed again"
+      incr reroutes
+      continue
     }
     if {![string match *DRT-1231* $message]} {
       error $message
