@@ -152,9 +152,18 @@ eco-equiv: $(ECO_BACKEND)/kgen.def
 eco-scan-shift: $(ECO_BACKEND)/kgen.def
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BACKEND)/kgen.v SCAN_CHAINS=$(ECO_BACKEND)/scan_chains.txt VERIFY_DIR=$(ECO_DIR)/verify
 
+# Clock report and hold-buffer count on the ECO's layout, by the frozen layout's rules
+ECO_CLOCK_REPORTS := $(ECO_BACKEND)/clock_report_slow.txt $(ECO_BACKEND)/clock_report_fast.txt
+ECO_HOLD_REPORTS := $(ECO_BACKEND)/hold_buffers_slow.txt $(ECO_BACKEND)/hold_buffers_fast.txt
+.PHONY: eco-clock-report eco-hold-buffers
+eco-clock-report: $(ECO_CLOCK_REPORTS)
+eco-hold-buffers: $(ECO_HOLD_REPORTS)
+$(foreach corner,slow fast,$(eval $(call clock_report,$(corner),$(ECO_BACKEND),ECO_ENV)))
+$(foreach corner,slow fast,$(eval $(call hold_report,$(corner),$(ECO_BACKEND),ECO_ENV)))
+
 # Sign-off of the ECO database; ECO_SIGNOFF_FLAGS passes --record or --release on
 ECO_SIGNOFF_FLAGS ?=
 
 eco-signoff: eco-layout
 	signoff run signoff/kgen_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
-	$(MAKE) eco-equiv eco-scan-shift
+	$(MAKE) eco-equiv eco-scan-shift eco-clock-report eco-hold-buffers

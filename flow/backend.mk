@@ -195,30 +195,31 @@ abstract-check-case:
 clean-backend:
 	rm -rf $(BACKEND_DIR)
 
-# The clock trees by corner on the hand-off parasitics, one corner a session
+# The clock trees by corner on the hand-off parasitics, one corner a session. Both reports take the
+# layout folder and the name of its environment, so that the ECO's layout gets them too.
 CLOCK_REPORTS := $(BACKEND_DIR)/clock_report_slow.txt $(BACKEND_DIR)/clock_report_fast.txt
 clock-report: $(CLOCK_REPORTS)
 
 define clock_report
-$$(eval $$(call inputs_of,$(BACKEND_DIR)/clock_report_$(1).txt,flow/clock_report.tcl $(BACKEND_DIR)/kgen.def $(VIEWS_DIR)/kgen.spef $(BACKEND_COMMON)))
-$(BACKEND_DIR)/clock_report_$(1).txt:
-	$(BACKEND_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(VIEWS_DIR)/kgen.spef CLOCK_REPORT=$$@.new $(PNR) flow/clock_report.tcl \
-	    > $(BACKEND_DIR)/clock_report_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(BACKEND_DIR)/clock_report_$(1).log; exit 1; }
+$$(eval $$(call inputs_of,$(2)/clock_report_$(1).txt,flow/clock_report.tcl $(2)/kgen.def $(2)/views/kgen.spef $(BACKEND_COMMON)))
+$(2)/clock_report_$(1).txt:
+	$$($(3)) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2)/views/kgen.spef CLOCK_REPORT=$$@.new $(PNR) flow/clock_report.tcl \
+	    > $(2)/clock_report_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(2)/clock_report_$(1).log; exit 1; }
 	mv $$@.new $$@
 	@cat $$@
 endef
-$(foreach corner,slow fast,$(eval $(call clock_report,$(corner))))
+$(foreach corner,slow fast,$(eval $(call clock_report,$(corner),$(BACKEND_DIR),BACKEND_ENV)))
 
 # Hold buffers that the timer no longer needs, by corner, on the hand-off parasitics
 HOLD_REPORTS := $(BACKEND_DIR)/hold_buffers_slow.txt $(BACKEND_DIR)/hold_buffers_fast.txt
 hold-buffers: $(HOLD_REPORTS)
 
 define hold_report
-$$(eval $$(call inputs_of,$(BACKEND_DIR)/hold_buffers_$(1).txt,flow/hold_buffers.tcl $(BACKEND_DIR)/kgen.def $(VIEWS_DIR)/kgen.spef $(BACKEND_COMMON)))
-$(BACKEND_DIR)/hold_buffers_$(1).txt:
-	$(BACKEND_ENV) HOLD_CORNER=$(1) HOLD_SPEF=$(VIEWS_DIR)/kgen.spef HOLD_REPORT=$$@.new $(PNR) flow/hold_buffers.tcl \
-	    > $(BACKEND_DIR)/hold_buffers_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(BACKEND_DIR)/hold_buffers_$(1).log; exit 1; }
+$$(eval $$(call inputs_of,$(2)/hold_buffers_$(1).txt,flow/hold_buffers.tcl $(2)/kgen.def $(2)/views/kgen.spef $(BACKEND_COMMON)))
+$(2)/hold_buffers_$(1).txt:
+	$$($(3)) HOLD_CORNER=$(1) HOLD_SPEF=$(2)/views/kgen.spef HOLD_REPORT=$$@.new $(PNR) flow/hold_buffers.tcl \
+	    > $(2)/hold_buffers_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(2)/hold_buffers_$(1).log; exit 1; }
 	mv $$@.new $$@
 	@head -1 $$@
 endef
-$(foreach corner,slow fast,$(eval $(call hold_report,$(corner))))
+$(foreach corner,slow fast,$(eval $(call hold_report,$(corner),$(BACKEND_DIR),BACKEND_ENV)))
