@@ -177,7 +177,10 @@ module kgen_reset_tb;
 
   // With the zeroization ECO the core sweeps its SRAMs after reset and refuses START until the
   // read-back has ended, so +zeroize waits for STATUS.ZEROIZE_CHECKED before START and runs longer.
-  localparam int ZEROIZE_CYCLES = 4200;
+  // After the power-up the sweep's addresses come from pointers that are unknown in four states,
+  // so its verdict is too. A core reset alone then starts a sweep from known pointers, and that
+  // sweep must end clean.
+  localparam int ZEROIZE_CYCLES = 4300;
   bit zeroize = 0;
   int run_cycles = CORE_CYCLES;
 
@@ -185,7 +188,7 @@ module kgen_reset_tb;
   initial begin
     if ($test$plusargs("zeroize")) begin
       zeroize = 1;
-      run_cycles = CORE_CYCLES + ZEROIZE_CYCLES;
+      run_cycles = CORE_CYCLES + 2 * ZEROIZE_CYCLES;
     end
     repeat (run_cycles * 4) @(posedge core_clk);
     $display("fourstate: ERROR: the sequence did not finish within %0d core cycles", run_cycles * 4);
@@ -227,8 +230,24 @@ module kgen_reset_tb;
       do begin
         control_read(8'h04, data, response);
       end while (data[7] !== 1 && core_edges < ZEROIZE_CYCLES);
+      if (data[7] !== 1 || data[5] !== 1) begin
+        complain($sformatf("STATUS %h: the sweep after power-up did not end", data));
+      end
+      $display("fourstate: STATUS %h after the power-up sweep (ZEROIZE_ERROR %b)", data, data[6]);
+
+      // core reset alone, its minimum length
+      @(negedge core_clk);
+      core_rst_n = 0;
+      core_in_reset = 1;
+      repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      core_in_reset = 0;
+      do begin
+        control_read(8'h04, data, response);
+      end while (data[7] !== 1 && core_edges < 2 * ZEROIZE_CYCLES);
       if (data[7] !== 1 || data[5] !== 1 || data[6] !== 0) begin
-        complain($sformatf("STATUS %h: the sweep after reset did not end clean", data));
+        complain($sformatf("STATUS %h: the sweep after a core reset did not end clean", data));
       end
     end
 
