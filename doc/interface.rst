@@ -446,7 +446,8 @@ no time limit, so a DMA that stalls after the bad beat holds only the beats it h
 While it drops:
 
 * a START answers SLVERR while ZEROIZED is 0, and otherwise OKAY; BUSY then reads 1, and the core
-  takes the START on the edge after both the read-back and the drop have ended;
+  takes the START on the edge after the read-back ends or on edge T + 2, where T is the edge that
+  takes the frame's beat with ``tlast``, whichever is later;
 * a beat offered before the next ``tlast`` belongs to the bad frame and is dropped, however the DMA
   meant it; the first beat after that ``tlast`` is the first beat of the next frame and waits with
   ``s_axis_tready`` low until a START is taken;

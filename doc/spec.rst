@@ -696,7 +696,8 @@ bus word            4       its word number
 bus valid           1       a bus word is in flight
 word done           1       no word is in flight, or it is its column's word 11
 lane clear          LANES   each lane's write register is known zero
-stream wait         1       holds the matrix stream after a fresh sweep starts
+stream wait         1       keeps the first pick of a fresh sweep to its cycle 1, so that
+                            the first word leaves in cycle 2
 check delay         4       the matrix read command, delayed to the cycle in which its words
                             stand in the lanes' read registers
 memory check        1       a support and polynomial read in the previous cycle, so their data
@@ -1006,13 +1007,22 @@ staging register and staging SRAM      public-key words only
 Testing
 -------
 
-The testbench sees the sweep through STATUS. It times ZEROIZED against the end events of the
-interface document for a key, a retry, a format error and a core reset, and prints the largest
-distance as ``FIGURE zeroize_cycles``, which must not pass 2,100. It also checks that START is refused
-until ZEROIZED, that a START during the read-back is held and then runs, and that ZEROIZE_ERROR stays 0.
-A core reset at a random point of a candidate and of a sweep, followed by a START in the first cycle
-after the reset, must give SLVERR (review item R4). The reference model has a transaction-level model of
-the zeroizer that gives these edges for a sequence of ends, resets and starts.
+The testbench sees the sweep through STATUS and through the SRAM models, which report every write
+to a package that the bench reads. It opens a window at each abandonment edge of the interface
+document and checks, on that window's bound edge, that every word of the 20 swept SRAMs has been
+written with zeros since and that no nonzero word was written after it; for a core reset that
+outlasts the bound this is checked while the reset is still held. It prints the worst distance from
+an abandonment edge to the edge on which the last pending word became zero as ``FIGURE
+zeroize_cycles``, which must not pass 2,100 (sign-off's goals take the workload run's and the worst
+over all runs). The runs give core resets of 16, 100, 2,100 and 10,000 cycles in mid-load,
+mid-elimination with the matrix full, mid-product and mid-sweep, released in mid-sweep and held past
+it; format errors in the polynomial and the support part with the source stalled 10,000 cycles after
+the bad beat, a START and beats during the drop, and the next frame taken whole; a control reset
+during a sweep under a held core reset and during a drop; both resets from a random start of the
+design's flops and SRAM models; and an access in the first cycle after each reset. STATUS and START
+are probed on the exact edges that the interface document gives. The reference model has a
+cycle-by-cycle model of the zeroizer, whose tests sweep the reset's length and position and random
+power-up registers.
 
 Reference model and test cases
 ==============================

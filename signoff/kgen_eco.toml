@@ -90,9 +90,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_zeroizer.*"]
 reason = "the zeroizer's registers are new, and each hangs on a leaf of the frozen core clock tree"
 
-# zeroization bound after every candidate and core reset
+# zeroization bound after every candidate and core reset: the workload run's figure, and the worst
+# over every run, whose zeroization cases each print their own
 [[goal]]
 figure = "bench_zeroize_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_max_zeroize_cycles"
 max = 2100
 
 # power over the key alone, as in the frozen workload run: the zeroization cases that the ECO's bench
