@@ -165,9 +165,10 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
        writes one pending address a cycle from the top of its interval while the reset is held and
        from the bottom after it, so every address is zero 2,050 cycles after the first edge that
        samples the pin low, for a reset of any length.
-     - The zeroization bench: core resets of 16, 100, 2,100 and 10,000 cycles in mid-load,
-       mid-elimination, mid-product and mid-sweep, checked in the SRAM models while the reset is
-       held. The model's tests sweep the reset's length and position.
+     - The zeroization bench: core resets of 16, 100, 2,100 and 10,000 cycles in mid-load and
+       mid-sweep (zeroize runs), mid-elimination (resets runs, and the zeroize run for 10,000) and
+       mid-product (retry run, and the backpressure run for 10,000), checked in the SRAM models
+       while the reset is held. The model's tests sweep the reset's length and position.
    * - E2
      - The review counted the last writes of a failed pass in sweep cycles 1 and 3, where lane 0
        starts shifting fill word 0 into its write register while that register still drives the
@@ -204,9 +205,10 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
        its error at the bad beat, so the candidate ends and the sweep starts three edges after it,
        and the loader drops the rest of the frame through tlast with no SRAM write, while the
        sequencer takes no start.
-     - The zeroization bench: format errors in the polynomial and the support part with the source
-       stalled 10,000 cycles after the bad beat, a START and beats during the drop, and the next
-       frame taken whole.
+     - The retry run: format errors in the polynomial and the support part with the source stalled
+       10,000 cycles after the bad beat, a START held and a control reset during the drop, and the
+       next frame taken whole (it fails at its pivot as it should). The format runs time the end
+       from the bad beat.
    * - E6
      - The read-back reuses the pivot-read command, which also loads the pivot registers, searches
        and can raise the rank-failure flag, 256 times while the sequencer is idle. The text does not
@@ -267,7 +269,7 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
        after it, with a known count of 2,048 writes, so no pending address is delayed and ZEROIZED
        still follows a whole sweep after a power-up.
      - The model's tests (control reset overlapping a core reset in mid-sweep, every address zero by
-       E + 2,048) and the zeroization bench's run of both resets in mid-sweep.
+       E + 2,049) and the zeroize runs' core resets with a control reset in their sweep.
    * - F2
      - A core reset alone from a random power-up state (HELD, or SWEEP with random pointers) had no
        stated outcome: ZEROIZED can be set after a partial sweep, and the read-back then sets
@@ -275,8 +277,10 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
      - medium
      - The interface states the outcome and that a power-up asserts both pins. HELD seen without
        the reset's copy, which only a power-up gives, starts a fresh sweep.
-     - The zeroization bench's random-start run of both resets. The case of the core reset alone is
-       stated, not tested for a clean verdict.
+     - The zeroize runs from a random start of the design's flops and SRAM models, whose restart
+       found that a random size left support words unwritten (647 in one run); the restart now
+       takes the size from the pointers. The case of the core reset alone is stated, not tested for
+       a clean verdict.
    * - F3
      - The interface's abandonment table numbered the last beat 1,184 where the frame format
        numbers it 1,185.
@@ -289,7 +293,7 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
      - medium
      - The interface gives the take as the later of the read-back's end and the drop's end, and the
        tready rise from the take.
-     - The zeroization bench: a START during the drop, held, and the next frame.
+     - The retry run: a START held through the drop, taken on edge T + 2.
    * - F5
      - The interface's Format errors section still ended the candidate after the tlast, so a bench
        written from it expects BUSY and no event until the frame ends.
