@@ -815,7 +815,7 @@ diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
 diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 --- a/rtl/kgen_zeroizer.sv
 +++ b/rtl/kgen_zeroizer.sv
-@@ -0,0 +1,268 @@
+@@ -0,0 +1,271 @@
 +// Memory zeroizer.
 +// After every candidate and at every core reset we write zeros to every address of the support,
 +// polynomial and matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error
@@ -967,7 +967,7 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +
 +  assign memory_select = state != IDLE;
 +  assign memory_write_enable = sweeping && !restart;
-+  assign memory_read_enable = state == CHECK && !step[11];
++  assign memory_read_enable = state == CHECK && !restart && !step[11];
 +  assign memory_address = state == CHECK ? step[10:0] : support_address;
 +
 +  // Matrix sweep words. After a fresh sweep the stream waits, so that the last writes of a failed pass
@@ -1020,6 +1020,7 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    stream_wait <= fresh;
 +    if (fresh || !sweeping) begin
 +      sweep_valid <= 1'b0;
++      sweep_word <= LAST_WORD;
 +      word_done <= 1'b1;
 +    end else if (column_pick) begin
 +      sweep_valid <= column_owed;
@@ -1037,8 +1038,10 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    end
 +  end
 +
-+  // matrix read-back: a read of every tile, with capture, at one address a cycle
-+  assign check_read = state == CHECK && step[11:8] == 4'd0;
++  // Matrix read-back: a read of every tile, with capture, at one address a cycle. A restart comes in the
++  // first cycle after a reset, when the state can still be the random one of a power-up, so no read
++  // starts in that cycle.
++  assign check_read = state == CHECK && !restart && step[11:8] == 4'd0;
 +  assign check_address = step[7:0];
 +
 +  // Read-back checks. A support and polynomial read is valid one cycle after it, a matrix read four
@@ -1071,7 +1074,7 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    end else if (sweep_end || state == HELD) begin
 +      zeroized <= 1'b1;
 +    end
-+    if (held_reset || candidate_start) begin
++    if (held_reset || candidate_start || restart) begin
 +      zeroize_checked <= 1'b0;
 +    end else if (state == CHECK && step == LAST_CHECK_STEP) begin
 +      zeroize_checked <= 1'b1;
