@@ -782,16 +782,18 @@ sweep or a restart that resets meet still sends at most 1,569 words, plus at mos
 column in flight at a restart. The matrix therefore ends at least 450 cycles before the support SRAM,
 which is why the sweep's end is decided by the support count alone.
 Word n of a sweep that no reset meets leaves the zeroizer in cycle
-n + 2 of the sweep, reaches lane l on bus stage 1 + (l mod 3) in cycle n + 4 + (l mod 3), and its tile
-write happens in cycle n + 5 + (l mod 3). The first matrix write is therefore in cycle 16 (tile 0,
-address 0) and the last in cycle 1,575 (tile 5, address 255), well before the support SRAM ends.
+n + 2 of the sweep, reaches lane l on bus stage 1 + (l mod 3) in cycle n + 3 + (l mod 3), and its tile
+write happens in cycle n + 4 + (l mod 3). The first matrix write is therefore in cycle 15 (tile 0,
+address 0) and the last in cycle 1,574 (tile 5, address 255), well before the support SRAM ends.
+The testbench checks that last write on edge E + 1,575; release 1.0's text gave each of these one
+cycle later, which the testbench found.
 
 The stream is held back two cycles after a fresh sweep starts, for a rank failure, which leaves the
 last writes of its pass in flight. With three lanes they land in cycles 1 and 3 of the next pass.
 The sequencer spends cycle 0 of the next pass in DONE, so these are cycles 0 and 2 of the sweep, and
 the last update of a write register is in cycle 0. Lane 0's first zero shift then takes effect on
-the edge that ends cycle 4, two cycles after the last elimination write, and the first fill write
-comes in cycle 16. The fill and elimination writes therefore never meet in a write register or at a
+the edge that ends cycle 3, one cycle after the last elimination write, and the first fill write
+comes in cycle 15. The fill and elimination writes therefore never meet in a write register or at a
 tile address. The same holds with two and six lanes, because the last write of a pass always lands
 in cycle 3 of the next one. A core reset clears the lanes' elimination stages on its first edge, so
 no elimination write follows it.
@@ -874,7 +876,7 @@ edge E               result bit set, core busy falls, zeroizer enters SWEEP, a f
 cycles 0..2,047      support address k written in cycle k
 cycles 0..2,047      polynomial address k mod 64 written in cycle k
 cycles 2..1,570      matrix bus words leave the zeroizer
-cycles 16..1,575     matrix tile writes
+cycles 15..1,574     matrix tile writes
 edge E + 2,048       last support write taken, ZEROIZED set, CHECK starts
 edge E + 4,098       CHECK ends, ZEROIZE_CHECKED set, zeroizer IDLE
 edge E + 4,099       a start held through CHECK is taken by the core
@@ -932,8 +934,8 @@ cycles 0 and 2         the pass's last two tile writes in each lane
 cycle 2                bus word 0 leaves the zeroizer
 cycle 4                bus word 0 reaches lane 0, whose write register starts to
                        shift zeros
-cycle 16               tile 0 address 0 written with zeros in all three bands
-cycle 1,575            tile 5 address 255 written, the matrix is clear
+cycle 15               tile 0 address 0 written with zeros in all three bands
+cycle 1,574            tile 5 address 255 written, the matrix is clear
 edge E + 2,048         last support write taken, ZEROIZED set, CHECK starts
 cycle 2,052            first matrix read data in the lanes' read registers
 edge E + 4,098         CHECK ends with ZEROIZE_ERROR still 0, ZEROIZE_CHECKED set

@@ -98,7 +98,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +        band = word // 4
 +        registers[lane][band] = registers[lane][band] >> 64
 +        if word == BEATS_PER_COLUMN - 1:
-+            cycle = number + MATRIX_STREAM_DELAY + 3 + lane % 3
++            cycle = number + MATRIX_STREAM_DELAY + 2 + lane % 3
 +            assert (tile, address) not in writes
 +            writes[(tile, address)] = (cycle, tuple(value & band_mask for value in registers[lane]))
 +    return writes
@@ -232,7 +232,7 @@ diff -ruN a/model/kgen_model.py b/model/kgen_model.py
 +                if self.bus_full:
 +                    self.registers_zero[lane] = True
 +                if tile < TILES:
-+                    self.pipeline.append((edge + 3 + lane % 3, (tile, address), self.registers_zero[lane]))
++                    self.pipeline.append((edge + 2 + lane % 3, (tile, address), self.registers_zero[lane]))
 +        landed = [item for item in self.pipeline if item[0] == edge]
 +        self.pipeline = [item for item in self.pipeline if item[0] != edge]
 +        for write_edge, key, zero in landed:

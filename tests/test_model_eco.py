@@ -28,7 +28,7 @@ def random_registers(rng, lanes):
 def test_schedule_with_three_lanes():
     schedule = model.sweep_schedule(3)
     assert schedule["matrix_words"] == 1569
-    assert schedule["matrix_writes"] == (16, 1575)
+    assert schedule["matrix_writes"] == (15, 1574)
     assert schedule["zeroized_edge"] == 2048
     assert schedule["check_end_edge"] == 4098
     assert schedule["held_start_edge"] == 4099
@@ -56,12 +56,12 @@ def test_sweep_without_full_first_columns_leaves_key_material():
 
 def test_fill_words_follow_the_last_elimination_writes():
     # A rank failure's last tile writes land in cycles 0 and 2 of the sweep, and lane 0 takes a bus
-    # word two cycles after it leaves the zeroizer.
+    # word one cycle after it leaves the zeroizer.
     last_elimination_write = 2
     assert model.MATRIX_STREAM_DELAY + 2 > last_elimination_write
     for lanes in (2, 3, 6):
         first, last = model.sweep_schedule(lanes)["matrix_writes"]
-        assert first == 16 and last < model.SWEEP_CYCLES
+        assert first == 15 and last < model.SWEEP_CYCLES
 
 
 # Bound, from the abandonment edge
@@ -97,7 +97,7 @@ def test_sweep_without_reset():
     assert zeroizer.zero_edge() == end + 2048
     assert zeroizer.zeroized_edges == [end + 2048]
     assert zeroizer.checked_edges == [end + 4098]
-    assert max(edge for edge in zeroizer.matrix.values()) == end + 1576
+    assert max(edge for edge in zeroizer.matrix.values()) == end + 1575
 
 
 LENGTHS = (16, 17, 100, 1000, 2048, 2049, 2100, 10000)
