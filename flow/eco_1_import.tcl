@@ -34,7 +34,9 @@ spread_new $new_cells
 legalize_new $new_cells
 
 # Clocks, scan enable and chains
+set new_clock_leaves {}
 connect_clocks $new_flops
+legalize_new $new_clock_leaves
 set lockups [stitch_new_flops $new_flops]
 if {[llength $lockups] > 0} {
   legalize_new $lockups

@@ -119,13 +119,14 @@ proc distance {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# Clock and scan enable of each new flop from a frozen scan flop near by, of the same clock source
-# for the clock, so that it hangs on a leaf of the built tree. A leaf takes at most
-# eco_leaf_new_sinks new flops while another leaf of the nearest eco_leaf_choices flops has room,
-# so that a cluster of new flops does not slow one leaf's edges.
+# Clock and scan enable of each new flop. New flops are taken in groups of at most
+# eco_leaf_new_sinks, by place, and each group gets a leaf buffer of its own: a copy of the leaf
+# buffer that clocks the nearest frozen flop of the same clock source, placed at the group's middle
+# and driven from that buffer's own input net, so that the group sits at the depth of the frozen
+# leaves. Hanging many new flops on the frozen leaves themselves slowed their edges past the clock-pin
+# slew limit once the zeroizer grew to 199 flops. The scan enable comes from the nearest frozen flop.
 set eco_bin_microns 20.0
-set eco_leaf_new_sinks 3
-set eco_leaf_choices 60
+set eco_leaf_new_sinks 16
 
 proc connect_clocks {new_flops} {
   set bin [ord::microns_to_dbu $::eco_bin_microns]
@@ -142,28 +143,50 @@ proc connect_clocks {new_flops} {
     lappend bins([clock_source_of [[$inst findITerm CLK] getNet]],$key) $inst
     lappend bins(any,$key) $inst
   }
-  set added [dict create]
-  set leaves {}
+
+  # groups by clock source, in order of place
+  set ordered [dict create]
   foreach item $new_flops {
     lassign $item flop source
-    set neighbours [nearest_in bins $source [center $flop] $bin $::eco_leaf_choices]
-    if {[llength $neighbours] == 0} {
-      error "scan: no frozen flop clocked from $source near [$flop getName]"
-    }
-    set leaf [[[lindex $neighbours 0] findITerm CLK] getNet]
-    foreach neighbour $neighbours {
-      set net [[$neighbour findITerm CLK] getNet]
-      if {![dict exists $added [$net getName]] || [dict get $added [$net getName]] < $::eco_leaf_new_sinks} {
-        set leaf $net
-        break
-      }
-    }
-    dict incr added [$leaf getName]
-    connect [$flop findITerm CLK] $leaf
-    set enable_flop [lindex [nearest_in bins any [center $flop] $bin 1] 0]
-    connect [$flop findITerm SE] [[$enable_flop findITerm SE] getNet]
+    lassign [center $flop] x y
+    dict lappend ordered $source [list [expr {$x / $bin}] $y $flop]
   }
-  puts "scan: [llength $new_flops] new flops clocked from [dict size $added] leaves of the frozen trees"
+  set leaves 0
+  dict for {source items} $ordered {
+    set items [lsort -integer -index 1 [lsort -integer -index 0 $items]]
+    for {set first 0} {$first < [llength $items]} {incr first $::eco_leaf_new_sinks} {
+      set group [lmap item [lrange $items $first [expr {$first + $::eco_leaf_new_sinks - 1}]] {lindex $item 2}]
+      set middle [mean_point [lmap flop $group {center $flop}]]
+      set middle [list [expr {int([lindex $middle 0])}] [expr {int([lindex $middle 1])}]]
+      set neighbour [lindex [nearest_in bins $source $middle $bin 1] 0]
+      if {$neighbour eq ""} {
+        error "scan: no frozen flop clocked from $source near [[lindex $group 0] getName]"
+      }
+      set frozen_leaf [[driver_of [[$neighbour findITerm CLK] getNet]] getInst]
+      set input [lindex [lmap iterm [$frozen_leaf getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+      }] 0]
+      set output [lindex [lmap iterm [$frozen_leaf getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+      }] 0]
+      set leaf [odb::dbInst_create $::block [$frozen_leaf getMaster] eco_clock_leaf_$leaves]
+      set net [odb::dbNet_create $::block eco_clock_net_$leaves]
+      $net setSigType CLOCK
+      connect [$leaf findITerm [[$input getMTerm] getName]] [$input getNet]
+      connect [$leaf findITerm [[$output getMTerm] getName]] $net
+      lassign $middle x y
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      lappend ::new_clock_leaves $leaf
+      foreach flop $group {
+        connect [$flop findITerm CLK] $net
+        set enable_flop [lindex [nearest_in bins any [center $flop] $bin 1] 0]
+        connect [$flop findITerm SE] [[$enable_flop findITerm SE] getNet]
+      }
+      incr leaves
+    }
+  }
+  puts "scan: [llength $new_flops] new flops clocked from $leaves new leaf buffers beside the frozen trees"
 }
 
 # The count nearest instances in the bins of one key, nearest first, searched ring by ring

@@ -371,7 +371,7 @@ proc mean_point {points} {
 # Each new cell in turn goes to the nearest bin whose cells stay within eco_spread_density of its
 # area, counting the frozen cells already in it, and the legalizer then works inside those bins.
 set eco_spread_bin 4.32
-set eco_spread_density 0.72
+set eco_spread_density 0.60
 
 proc spread_new {cells} {
   set dbu [[$::block getTech] getDbUnitsPerMicron]

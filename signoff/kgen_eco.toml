@@ -87,8 +87,8 @@ reason = "registers are word-aligned (address bits 1:0 are ignored), no writable
 [frozen]
 start = "$frozen/kgen.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_zeroizer.*"]
-reason = "the zeroizer's registers are new, and each hangs on a leaf of the frozen core clock tree"
+except = ["u_zeroizer.*", "eco_clock_leaf_*"]
+reason = "the zeroizer's registers are new, and they hang in groups of at most 16 on new leaf buffers, each a copy of the nearest frozen leaf buffer driven from that buffer's own input net"
 
 # zeroization bound after every candidate and core reset: the workload run's figure, and the worst
 # over every run, whose zeroization cases each print their own
