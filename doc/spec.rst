@@ -978,7 +978,10 @@ room; the layout ECO guides the zeroizer's registers there and spreads the new c
 placement bin passes 60% (the dense lane channels, whose tracks the frozen routes fill, overflowed
 by 875 gcell edges when the zeroizer's cells gathered there). The ECO stage swaps the new flops to
 scan flops and stitches them into the 16 chains, which stay within one flop of each other, and the
-scan-shift check runs on the ECO netlist (review item E7).
+scan-shift check runs on the ECO netlist (review item E7). The new flops are clocked in groups of at
+most 16 from new leaf buffers, each a copy of the nearest frozen leaf buffer and driven from that
+buffer's own input net, so they sit at the depth of the frozen leaves; hung on the frozen leaves
+themselves, 199 flops slowed six leaves' edges to 138 ps against the 60 ps limit.
 
 What a sweep leaves in registers
 --------------------------------
