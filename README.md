@@ -5,36 +5,47 @@ for the parameter set m = 12, n = 3,488, t = 64. It takes one candidate (a monic
 degree 64 over GF(2^12) and a permuted support of 3,488 elements) on a 64-bit AXI4-Stream, builds the
 768 x 768 block A of the parity-check matrix beside an identity, reduces it by constant-time
 Gauss-Jordan elimination over GF(2) in 18 single-port SRAMs, and streams the public key T = A^-1 B on
-a second AXI4-Stream. A singular candidate ends with a retry status. After every candidate and every
-core reset, a zeroizer writes zero to all 20 SRAMs that held secrets and reads them back before the
-next start. Control, status and the interrupt are on AXI4-Lite. The block is hardened flat in ASAP7
+a second AXI4-Stream. A singular candidate ends with a retry status. After every candidate and at
+every core reset, also while the reset is held, a zeroizer writes zero to all 20 SRAMs that held
+secrets within 2,100 cycles and reads them back before the next start. Control, status and the interrupt are on AXI4-Lite. The block is hardened flat in ASAP7
 as one level, `kgen`, at 850 MHz.
 
-![Routed layout of release 1.0 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout.png)
+![Routed layout of release 1.1 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout.png)
 
-The picture is the routed layout of the ECO version in run release-1: three lane groups of six matrix
-tiles, each pair facing its lane channel, under the north-east keep-out (red), the support and
-polynomial SRAMs in the west strip and the staging SRAM in the south-west corner. The frozen
-version, the same but for the zeroizer's cells, is `doc/images/kgen_layout.png` (run signoff-3), and
-its congestion map `doc/images/kgen_congestion.png`.
+The picture is the routed layout of the ECO version of release 1.1 (run eco-1.1): three lane groups
+of six matrix tiles, each pair facing its lane channel, under the north-east keep-out (red), the
+support and polynomial SRAMs in the west strip with the zeroizer beside them, and the staging SRAM
+in the south-west corner. The frozen version, the same but for the zeroizer's cells, is
+`doc/images/kgen_layout.png` (run signoff-3), and its congestion map `doc/images/kgen_congestion.png`.
 
-**Release 1.0.** `make signoff` from a clean checkout of commit 7c4230c (run release-1) built both
-versions to GDS and hand-off views and gave SIGNOFF PASS with `--release` for both sign-off
-configurations: `kgen`, the frozen design, and `kgen_eco`, the frozen routed database with the
-zeroization ECO. Every check of the sign-off command passed in both modes at SS, TT and FF, and the
-project's own checks passed on both layouts. The ECO version is the one to integrate; the frozen one
-is kept as the ECO's reference. Nothing stands in `signoff/pending`. What is left open (half of the
-die not judged by the sampled DRC, the unneeded hold buffers, the IR share at the polynomial SRAM
-and the others) is listed below under Known and left as it is.
+## Releases
+
+| Release | Commit | Run | What it is |
+|---|---|---|---|
+| 1.0 | 7c4230c | release-1 | frozen design and the zeroization ECO; a held core reset and a stalled bad frame delay the sweep (design review E1 and E5) |
+| 1.1 | not yet released | none yet | the ECO's sweep runs while a core reset is held and starts at a bad beat; frozen design unchanged |
+
+Release 1.0 stays buildable from its own commit. Each release is `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of its commit, which builds both versions to GDS and
+hand-off views and gives SIGNOFF PASS with `--release` for both sign-off configurations: `kgen`, the
+frozen design, and `kgen_eco`, the frozen routed database with the zeroization ECO. The ECO version
+is the one to integrate; the frozen one is kept as the ECO's reference.
+
+Release 1.1 has not been run. Its ECO layout (run eco-1.1) was built from the committed sources and
+judged in one whole sign-off run with `--record` (run eco-record-1.1), whose groups had all passed
+so far; the project's own checks passed on that layout (`runs/eco-1.1.rst`). The clean `make signoff
+SIGNOFF_FLAGS=--release` of both versions, after that record is committed, is the step that makes
+release 1.1.
 
 ## Targets and results
 
 Both columns come from the sign-off command in run release-1, a clean build of commit 7c4230c, unless
-a row names another source. The frozen layout is byte-identical to those of runs signoff-3 and
-signoff-4, and the ECO's to that of run eco-zeroize. The level is flat, so there is no hierarchy to
-time across, and no partition views or flat top-level timing are made.
+a row names another source: they are release 1.0's, and the ECO column is release 1.0's ECO. The
+frozen design is unchanged in release 1.1. Release 1.1's ECO figures stand below the table, from the
+runs made so far. The level is flat, so there is no hierarchy to time across, and no partition views
+or flat top-level timing are made.
 
-| Target (the specification's) | Limit | Frozen (`kgen`) | ECO (`kgen_eco`) |
+| Target (the specification's) | Limit | Frozen (`kgen`) | ECO 1.0 (`kgen_eco`) |
 |---|---|---|---|
 | Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +124.8 ps |
 | Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
@@ -77,57 +88,67 @@ polynomial SRAM, which leaves the top 1.2% there (specification, Power grid).
 The late change of the requirements, zeroization, is an ECO on the frozen routed database
 (specification, Zeroization; `eco/`). Its RTL and testbench are patches that make applies to a copy
 of the frozen sources under the build folder, so that the frozen sources still rebuild the frozen
-database. `make eco-layout` synthesizes the patched RTL, lets the equivalence checker find the 209
-changed registers and SRAM pins, copies their cones (1,617 gates) and 42 new scan flops into the
-frozen routed database, sweeps 394 dead gates, stitches the new flops into the 16 chains, and
-repairs and routes the change incrementally. The sign-off command's frozen check counts 2,197 cells
-added, 411 removed, 120 resized, 59 moved and 7,293 nets rerouted, and holds the ports, pins, pin
-order, outline and clock tree (the 42 new flops, each on a leaf of the frozen core tree, are its
-listed exception). The outline, pins and SRAM places equal the frozen abstract's (`make
-abstract-check`). Runs eco-bench and eco-zeroize record the bench, the layout and its figures before
-and after.
+database. `make eco-layout` synthesizes the patched RTL, lets the equivalence checker find the
+changed registers and SRAM pins, copies their cones and the new scan flops into the frozen routed
+database, sweeps the gates left without loads, places the new cells (the zeroizer's registers
+guided to the west channel beside the support and polynomial SRAMs, and no placement bin past 60%),
+stitches the new flops into the 16 chains, and repairs and routes the change incrementally. The
+outline, pins and SRAM places equal the frozen abstract's (`make abstract-check`).
+
+Release 1.1 runs the sweep while a core reset is held, from the top of the addresses still pending
+while the zeroizer sees the reset and from the bottom otherwise, so every address is zero within
+2,051 cycles of the first edge that samples `core_rst_n` low, however long the reset lasts, and a
+format error ends its candidate at the bad beat while the rest of the frame is dropped. Its ECO
+changes 231 points (199 new flops) against release 1.0's 209 (42), adds 2,592 gates, and its
+layout, bench and figures before and after are in `runs/eco-1.1.rst` and `runs/eco-bench-1.1.rst`.
 
 For the top owner, the ECO adds three STATUS bits (5 ZEROIZED, 6 ZEROIZE_ERROR, 7
 ZEROIZE_CHECKED), refuses START with SLVERR until the sweep of the last candidate has ended, and
-keeps every port, pin and the keep-out. `doc/integration.rst` gives both versions' views.
+keeps every port, pin and the keep-out. `doc/integration.rst` gives both versions' views and what
+changes between releases 1.0 and 1.1 at the ports and registers.
 
 ### DRC sampling
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and `--seed`
 draws others. On the frozen layout, the sign-off draw and twelve further seeds found no marker and
-judged 754 windows together, 54.1% of the die; the other 640 windows are not judged
-(`runs/drc-draws.rst`, counted by `scripts/drc_windows.py`). The draws overlap heavily, so the last
-seeds added fewer than 20 windows each, and they favour logic: 65% of the windows without an SRAM
-were judged, 32% of those wholly over one (`scripts/drc_window_classes.py`). The ECO layout was
-judged on the default draw only.
+judged 754 windows together, 54.1% of the die (`runs/drc-draws.rst`, counted by
+`scripts/drc_windows.py`); the draws overlap heavily and favour logic
+(`scripts/drc_window_classes.py`). On the release 1.1 ECO layout, the draws of seeds 1 and 2 were
+running with the sign-off draw of run eco-record-1.1; the other ten seeds that judged the frozen
+layout have not yet run on it.
 
 ### Known and left as it is
 
 - The cell count, about 92,000 synthesized and 112,000 placed, is nearly twice the requirements'
   estimate of 48,000, for the reasons in the specification (Size); the size limit holds.
-- About 3,900 of the 6,328 hold buffers of the frozen routed layout are no longer needed at the fast
-  corner (5,996 at the slow one), by `make hold-buffers` (`flow/hold_buffers.tcl`). They cost area
-  and leakage only; removing them would mean another routing pass on a signed-off layout. Removing
-  all of them at once leaves -3.4 ps of hold, so the count is somewhat high.
+- 4,132 of the 6,366 hold buffers of the ECO's routed layout (3,914 of 6,328 in the frozen one) are
+  no longer needed at the fast corner, by `make eco-hold-buffers` and `make hold-buffers`
+  (`flow/hold_buffers.tcl`). They cost area and leakage only; removing them would mean another
+  routing pass on a signed-off layout, and removing all at once leaves -3.9 ps of hold.
 - The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
   share that it aimed for, as above.
-- Three mutants survive the frozen bench and two the ECO's, within the sign-off bars;
-  `runs/mutants.rst` and `runs/eco-bench.rst` give each one and why no short test reaches it.
-- 46% of the die is not judged by DRC, as above.
+- Three mutants survive the frozen bench and one the ECO's, within the sign-off bars;
+  `runs/mutants.rst` and `runs/eco-bench-1.1.rst` give each one. The ECO's survivor (a bit of the
+  column interval's size at a restart) needs a control reset that ends with exactly two matrix
+  columns pending and a second core reset two cycles later; no test for it was written in this
+  release.
+- Four branch arms of the ECO (the restart's handling of random power-up pointers) are not reached
+  by the bench (99.0% of branches).
+- 46% of the frozen die is not judged by DRC, as above, and the release 1.1 ECO layout has had
+  three draws at most.
 - The rtl check proves all but one of the frozen netlist's 75,916 compare points equal to the RTL;
   that one (`u_evaluator.support_address[1]`) rests on 20,000 random cycles. The ECO netlist is
   proved equal to the patched RTL in full.
-- The ECO's bench runs take 49 s in all, over the 40 s at which the sign-off command notes that
-  gate-level runs and mutants grow slow (a note, not a miss).
+- The ECO's bench runs take 51 s or more in all, over the 40 s at which the sign-off command notes
+  that gate-level runs and mutants grow slow (a note, not a miss).
 - The hand-off SDCs budget the outputs up to 53 ps more pessimistically than the block's own SDC
   (`doc/integration.rst`), and the hand-off Liberty views are written from a copy of the block's SDC,
   which needs the installed sign-off command at build time.
-- The ECO's densest matrix-control placement bin is 0.69 against the layout check's 0.70, and one
-  gcell edge of its global route was over the reduced capacity (the detailed router left no
-  marker).
-- A held core reset keeps the SRAMs' contents until its release, and a format error is swept only
-  at the frame's tlast (design review items E1 and E5), as the interface and integration notes
-  state.
+- A control reset that overlaps a core reset delays a pending address by one cycle (the bound still
+  holds), and a power-up of the core alone, with `ctrl_rst_n` high, can end its sweep early and set
+  ZEROIZE_ERROR from the power-up contents (interface, Zeroization). In a four-state simulation the
+  sweep after a power-up has unknown addresses, so its ZEROIZE_ERROR is unknown there; the four-state
+  run checks a core reset's sweep after it instead.
 
 Runs and their records are in `runs/` (`runs/runs.csv` lists every run with its stage and figures).
 
@@ -179,8 +200,9 @@ design; then, on the ECO's patched sources, the model tests, `signoff run signof
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched sources, their synthesis, and the ECO on the frozen routed database to GDS, pictures and views |
 | `make eco-equiv`, `make eco-scan-shift` | equivalence of the ECO netlist with the patched RTL, and the scan shift on it |
+| `make eco-clock-report`, `make eco-hold-buffers` | the clock report and the hold-buffer count on the ECO's layout |
 | `make eco-signoff` | `signoff run signoff/kgen_eco.toml` on the ECO layout (`ECO_SIGNOFF_FLAGS` passes flags) |
-| `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `abstract-check`, the four-state run on its routed netlist and the layout targets on its DEF |
+| `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `eco-equiv`, `eco-scan-shift`, `eco-clock-report` and `eco-hold-buffers`, `abstract-check`, the four-state run on its routed netlist and the layout targets on its DEF |
 
 Every stage of the build runs again only when the content of one of its inputs changes: each
 output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
