@@ -7,8 +7,8 @@ degree 64 over GF(2^12) and a permuted support of 3,488 elements) on a 64-bit AX
 Gauss-Jordan elimination over GF(2) in 18 single-port SRAMs, and streams the public key T = A^-1 B on
 a second AXI4-Stream. A singular candidate ends with a retry status. After every candidate and at
 every core reset, also while the reset is held, a zeroizer writes zero to all 20 SRAMs that held
-secrets within 2,100 cycles and reads them back before the next start. Control, status and the interrupt are on AXI4-Lite. The block is hardened flat in ASAP7
-as one level, `kgen`, at 850 MHz.
+secrets within 2,100 cycles and reads them back before the next start. Control, status and the
+interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `kgen`, at 850 MHz.
 
 ![Routed layout of release 1.1 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout.png)
 
@@ -35,7 +35,7 @@ Release 1.1 has not been run. Its ECO layout (run eco-1.1) was built from the co
 judged in one whole sign-off run with `--record` (run eco-record-1.1), whose groups had all passed
 so far; the project's own checks passed on that layout (`runs/eco-1.1.rst`). The clean `make signoff
 SIGNOFF_FLAGS=--release` of both versions, after that record is committed, is the step that makes
-release 1.1.
+release 1.1. Until then the signed-off version to integrate is release 1.0's ECO (commit 7c4230c).
 
 ## Targets and results
 
