@@ -964,14 +964,14 @@ Netlist                Cells     Flops      Cell area (um2)
 =====================  ========  =========  ====================
 frozen (RTL freeze)    91,571    23,551     14,071
 ECO, release 1.0       92,669    23,593     14,192
-ECO, release 1.1       94,168    23,750     14,334
-1.1 against frozen     +2,597    +199       +263
+ECO, release 1.1       94,181    23,750     14,332
+1.1 against frozen     +2,610    +199       +261
 =====================  ========  =========  ====================
 
 The intervals first had their compares on the pointers' own paths, twelve gates deep, and the routed
 ECO missed setup by 124 ps on them. With the compares registered one cycle ahead and the reset taken
-through the zeroizer's own register, synthesis puts the whole netlist 8 ps inside the clock on its
-estimate of the wires, and the routed ECO meets setup by 106 ps (run eco-1.1). Each lane's OR tree
+through the zeroizer's own register, synthesis puts the whole netlist inside the clock on its
+estimate of the wires, and the routed ECO meets setup by 97.2 ps at SS (run eco-record-1.1). Each lane's OR tree
 and lane nonzero flop belong in that lane's channel beside the read register, and the rest in the
 west channel between the support and polynomial SRAMs and tile 0, where the frozen placement leaves
 room; the layout ECO guides the zeroizer's registers there and spreads the new cells so that no

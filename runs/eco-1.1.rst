@@ -111,16 +111,45 @@ Results
 -------
 
 The layout was judged by one whole ``signoff run signoff/kgen_eco.toml --record`` (run
-eco-record-1.1, 8 jobs) on the ECO database of commit 22e8510's flow, beside two further DRC draws.
-At the time of writing these groups had passed::
+eco-record-1.1, 8 jobs, 1 hour 40 minutes beside two further DRC draws) on the ECO database built
+with commit 22e8510's flow::
 
-    PASS  lock, size, placement, structure, design, crossings, coverage, grid, bench (16 of 16),
-          frozen (6 of 6), equiv, parasitics, electrical, slack (36 of 36, both modes at SS, TT and
-          FF), corners, rtl, lvs, exceptions, constrained, clocks (16 of 16), sdc, macros,
-          gatesim (24 of 24), routing (5 of 5), power (4 of 4)
+    SIGNOFF PASS kgen_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
 
-and the static drop, the default DRC draw, the mutants, the goals and the record were still running.
-The figures follow in this record once the run has ended.
+Every check passed in both modes at SS, TT and FF, the goals 5 of 5 (zeroization 2,051 on the
+workload run and 2,052 at worst over all runs, against 2,100). Against release 1.0's ECO (run
+release-1):
+
+==================================  ===================  ===================
+Figure (sign-off command)           release 1.0          release 1.1
+==================================  ===================  ===================
+Setup slack, func, SS               +124.8 ps            +97.2 ps
+Hold slack, FF                      +10.4 ps             +10.1 ps
+Clock-pin slew, TT                  48.3 ps              38.5 ps
+Port skew                           21.7 ps              17.2 ps
+Clock skew                          46.3 ps              44.2 ps
+Synthesized cells                   92,648               94,160
+Cells placed (without fill, taps)   113,757              115,153
+Cell area                           17,849 um2           18,026 um2
+Wire length                         1,637,175 um         1,660,600 um
+Power (workload over the key, TT)   202.5 mW             202.7 mW
+Static drop, worst rail             1.77 %               1.78 %
+Cells added                         2,197                3,653
+Cells removed                       411                  471
+Cells resized                       120                  205
+Cells moved                         59                   92
+Nets rerouted                       7,293                8,956
+Zeroization, workload run           2,052 cycles         2,051 cycles
+Zeroization, worst run              2,052 cycles         2,052 cycles
+==================================  ===================  ===================
+
+The frozen check held ports, pins, pin order, outline and clock tree, with the zeroizer's registers
+and the 13 new leaf buffers as its listed exceptions. Setup is 27.6 ps lower than release 1.0's:
+the worst path is now the zeroizer's own, ``u_zeroizer.u_support_interval.high[0]`` to ``high[9]``
+(the decrement of the support interval's top), where release 1.0's was the frozen
+``u_sequencer.product_cycles`` counter. Hold, the drop and power are as before. The one surviving mutant is the one of run eco-bench-1.1,
+and DRC found no marker in the 279 windows of the sign-off draw.
 
 The project's checks on the ECO layout passed (commit 22e8510's flow, the same database):
 
@@ -145,4 +174,5 @@ The clock report and the hold-buffer count now run on the ECO's layout too (``ma
 eco-hold-buffers``), as release 1.0 ran them on the frozen layout only.
 
 Not done in this work: release 1.1 itself, one clean ``make signoff SIGNOFF_FLAGS=--release`` of both
-versions, which needs the recorded figures of run eco-record-1.1 committed first.
+versions, which compares its figures with those that run eco-record-1.1 wrote to
+``runs/signoff.csv``.

@@ -32,46 +32,47 @@ frozen design, and `kgen_eco`, the frozen routed database with the zeroization E
 is the one to integrate; the frozen one is kept as the ECO's reference.
 
 Release 1.1 has not been run. Its ECO layout (run eco-1.1) was built from the committed sources and
-judged in one whole sign-off run with `--record` (run eco-record-1.1), whose groups had all passed
-so far; the project's own checks passed on that layout (`runs/eco-1.1.rst`). The clean `make signoff
-SIGNOFF_FLAGS=--release` of both versions, after that record is committed, is the step that makes
-release 1.1. Until then the signed-off version to integrate is release 1.0's ECO (commit 7c4230c).
+judged in one whole sign-off run with `--record` (run eco-record-1.1), which gave SIGNOFF PASS for
+`kgen_eco` (29 checks, every one in both modes at SS, TT and FF, goals 5 of 5) and wrote its
+figures to `runs/signoff.csv`; the project's own checks passed on that layout (`runs/eco-1.1.rst`).
+The clean `make signoff SIGNOFF_FLAGS=--release` of both versions is the step that makes release
+1.1. Until then the released version to integrate is release 1.0's ECO (commit 7c4230c).
 
 ## Targets and results
 
-Both columns come from the sign-off command in run release-1, a clean build of commit 7c4230c, unless
-a row names another source: they are release 1.0's, and the ECO column is release 1.0's ECO. The
-frozen design is unchanged in release 1.1. Release 1.1's ECO figures stand below the table, from the
-runs made so far. The level is flat, so there is no hierarchy to time across, and no partition views
-or flat top-level timing are made.
+The frozen column comes from the sign-off command in run release-1, a clean build of commit 7c4230c,
+and the ECO column from the whole sign-off run eco-record-1.1 on the release 1.1 ECO layout of
+commit 22e8510 (run eco-1.1), unless a row names another source. Release 1.1 itself, one clean
+`make signoff SIGNOFF_FLAGS=--release` of both versions, has not been run yet. The level is flat, so
+there is no hierarchy to time across, and no partition views or flat top-level timing are made.
 
-| Target (the specification's) | Limit | Frozen (`kgen`) | ECO 1.0 (`kgen_eco`) |
+| Target (the specification's) | Limit | Frozen (`kgen`, release-1) | ECO 1.1 (`kgen_eco`, eco-record-1.1) |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +124.8 ps |
+| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +97.2 ps |
 | Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
-| Hold at FF, both modes | slack >= 0 | +12.8 ps | +10.4 ps |
-| Clock-pin slew at TT | 60 ps | 38.2 ps | 48.3 ps |
-| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | 21.7 ps |
+| Hold at FF, both modes | slack >= 0 | +12.8 ps | +10.1 ps |
+| Clock-pin slew at TT | 60 ps | 38.2 ps | 38.5 ps |
+| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | 17.2 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM | VDD 1.77%, VSS 1.71% |
-| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn |
+| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM | 1.78% (12.4 mV) |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn (run eco-record-1.1) |
 | Routing, opens and shorts | no marker | 0 | 0 |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | Pivot pass | 3,072/LANES + 12 = 1,036 cycles | 1,036 | 1,036 |
 | Product batch | 256 cycles | 256 | 256 |
-| Zeroization, candidate or core reset to ZEROIZED | 2,100 cycles | none (not in the frozen design) | 2,052 |
+| Zeroization, abandonment edge to every address zero | 2,100 cycles | none (not in the frozen design) | 2,051 on the workload run, 2,052 at worst over all runs |
 | Lanes | 2 to 6, dividing six | 3 | 3 |
-| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 placed without fill and taps | 92,648 synthesized, 113,757 placed |
+| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 placed without fill and taps | 94,160 synthesized, 115,153 placed |
 | Utilization at the floorplan | 53% | 53.0% (floorplan check) | outline and macros kept |
 | Outline, fixed at RTL freeze | at most 134,076 um2 | 401.112 x 334.26 um = 134,075.7 um2 | 134,075.7 um2 |
-| SLVT share | at most 25% of cells | 1 cell (layout check) | 11 cells (layout check) |
+| SLVT share | at most 25% of cells | 1 cell (layout check) | 13 cells (layout check) |
 | Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | kept (layout check) | kept (layout check, abstract check) |
-| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch (scan shift on the final netlist) | 1,474 to 1,475 flops (scan shift on the final netlist) |
-| Power (workload over the key, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.5 mW, 166.1 mW in the SRAMs |
+| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch (scan shift on the final netlist) | 1,484 to 1,485 flops (scan shift on the final netlist) |
+| Power (workload over the key, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.7 mW, 166.1 mW in the SRAMs |
 | Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs | 96 of 96 runs |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 96.7% and 95% caught |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.0% |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 96.7% and 100% caught |
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. The ECO's
