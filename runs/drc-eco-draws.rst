@@ -15,22 +15,24 @@ Draw                           Markers  Windows judged  Not judged by earlier   
 sign-off draw (eco-record-1.1) 0        279             279                        183,226
 seed 1                         0        279             131                        186,177
 seed 2                         0        279             78                         188,484
+seed 3                         0        279             62                         183,461
+seed 4                         0        279             47                         187,414
 =============================  =======  ==============  =========================  ==============
 
-Together the three draws judged 488 of the 1,394 windows, 35.0% of the die, and found no marker in
+Together the five draws judged 597 of the 1,394 windows, 42.8% of the die, and found no marker in
 any rule that stock blocks keep. The markers of the 14 rules that stock blocks also break are counted
 by the command and not judged. Seeds 1 and 2 ran with three jobs each beside the sign-off run, in
-103 and 104 minutes.
+103 and 104 minutes, and seeds 3 and 4 with five jobs each, in 53 minutes.
 
 ===========================================  =======  ======  ==============
 Windows                                      Total    Judged  Share judged
 ===========================================  =======  ======  ==============
-wholly over an SRAM                          321      31      9.7%
-partly over an SRAM                          376      114     30.3%
-without an SRAM (logic and channels)         688      343     49.9%
-wholly inside the keep-out                   9        0       0.0%
+wholly over an SRAM                          321      56      17.4%
+partly over an SRAM                          376      149     39.6%
+without an SRAM (logic and channels)         688      391     56.8%
+wholly inside the keep-out                   9        1       11.1%
 ===========================================  =======  ======  ==============
 
-Not run yet: seeds 3 to 6, 14, 15, 21, 22, 27 and 28 on this layout. Seeds 3 and 4 had started at the
-end of this work. So 906 windows of the ECO layout, 65% of the die, are not judged by the deck, among
-them all nine of the keep-out's.
+Not run yet: seeds 5, 6, 14, 15, 21, 22, 27 and 28 on this layout. So 797 windows of the ECO layout,
+57% of the die, are not judged by the deck, among them eight of the keep-out's nine. As on the frozen
+layout, each further seed adds fewer windows (131, 78, 62 and 47 here), and the draws favour logic.
