@@ -308,7 +308,8 @@ Control reset alone
   START.
 * The zeroizer is in the core domain, so a sweep, a read-back or the drop of a bad frame goes on,
   and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values. During a core reset, a control
-  reset makes the core sweep again from its first address at the core's release (Zeroization).
+  reset makes the core write every address once more at the core's release, the pending ones first
+  (Zeroization).
 * An event that happens while the control domain is in reset is held by the core and set in IRQ_STATUS
   after the reset ends. An event whose transfer from the core was under way when the reset came is set
   at most once after the reset.
@@ -323,9 +324,9 @@ event still held for the control domain. The resets may be released in either or
 domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused until the core is out of
 reset. If the core leaves first, it sweeps and reads back its memories and then stays idle until a
 START. Because the control reset was seen during the core reset, the sweep after the core's release
-is a whole new one. After both, every register reads its reset value, which is 0 everywhere except
-CONFIG, until the sweep sets STATUS.ZEROIZED (2,050 cycles after the core's release, so a control
-domain held longer in reset can find ZEROIZED, and later ZEROIZE_CHECKED, already 1).
+writes every address once more, the pending ones first. After both, every register reads its reset
+value, which is 0 everywhere except CONFIG, until the sweep sets STATUS.ZEROIZED (on edge R + 2,051,
+so a control domain held longer in reset can find ZEROIZED, and later ZEROIZE_CHECKED, already 1).
 
 Requests that meet
 ==================

@@ -42,6 +42,10 @@ both resets from a random start            zeroize 1 and 2, with the simulator's
                                            the design's flops and SRAM models; a START in the
                                            first cycle after the release is refused
 format timing from the bad beat            format 1 and 2
+restart with two matrix columns pending    zeroize 1 and 2: a core reset from E + 100 with a
+and a second core reset at R + 5           control reset inside it, released on E + 1,566, then
+                                           a core reset of 16 cycles from R + 5; ZEROIZED on
+                                           R + 2,051 and ZEROIZE_CHECKED on R + 4,101
 =========================================  ======================================================
 
 The sweep after a key also has its matrix schedule checked: its last matrix write falls on edge
@@ -73,12 +77,31 @@ The four branch arms that no run reaches are in the restart's handling of a rand
 interval that spans the whole circle, a column pointer outside the 1,536 columns (both clamps), and
 a take with no write owed. The random-start runs give random pointers but did not draw these.
 
-One mutant survives: ``circle_high[1]`` inverted in the compare ``last < first`` of the column
-interval's size at a restart. It changes the size only when the restart finds one or two pending
-columns, and only a take from the top right after a take from the bottom then writes a column twice
-and leaves another to the end of the count. That needs a control reset that ends exactly as the
-matrix stream has two columns left and a second core reset two cycles after it. No run does this,
-and no test was added for it in this release; it is listed as open.
+The first mutant run (commit e101bcc) left one survivor: ``circle_high[1]`` inverted in the compare
+``last < first`` of the column interval's size at a restart. It changes the size only when the
+restart after a core reset that met a control reset finds one or two matrix columns pending and the
+higher one has bit 1 set, and only a take from the top right after a take from the bottom then
+writes a column twice and never writes another in the restart's pass. A later test, written from
+the documents by the same engineer as the bench, now ends a candidate with a bad frame on edge E,
+resets the core from edge E + 100 to its release on R = E + 1,566 with a control reset inside, so
+that columns 90 and 91 are left to the restart, and resets the core again for 16 cycles from R + 5,
+while the restart's next column is taken. With the inversion made by hand in a copy of the RTL, both
+zeroize runs fail on the windows' check::
+
+    BENCH FAIL at core cycle 241461: 2 words of the matrix SRAM 0 not written with zeros by edge
+    241461, 2047 cycles after the release of both resets on edge 239414
+
+and the unchanged RTL passes. A start offset of 98 in place of 100 leaves columns 88 and 89, whose
+bit 1 is clear, and the mutant passes there; offsets of 96, 99, 100 and 104 failed it. Run
+eco-bench-1.1-restart, ``signoff run signoff/kgen_eco.toml --only lock,design,bench,coverage,mutants``
+on the amended bench, passed with 12 of 12 runs, 30 of 30 mutants caught (20 of 20 in control
+logic; the circle_high mutant by zeroize seed 2), 100% of lines and 99.0% of branches, and 56 s of
+simulation in all. The new case adds 7,758 cycles to each zeroize run.
+
+A limit of the bench's own schedule model, which no run reaches: a second core reset that starts
+one to three edges after a restart's release ends the restart's window before it opens (it opens on
+R + 4), and the bench then reports a core reset that meets a sweep no window times, on the correct
+RTL. The new case uses a gap of five edges.
 
 What the bench found
 --------------------
