@@ -23,7 +23,7 @@ in the south-west corner. The frozen version, the same but for the zeroizer's ce
 | Release | Commit | Run | What it is |
 |---|---|---|---|
 | 1.0 | 7c4230c | release-1 | frozen design and the zeroization ECO; a held core reset and a stalled bad frame delay the sweep (design review E1 and E5) |
-| 1.1 | not yet released | none yet | the ECO's sweep runs while a core reset is held and starts at a bad beat; frozen design unchanged |
+| 1.1 | 2b1b797 | release-1.1 | the ECO's sweep runs while a core reset is held and starts at a bad beat; frozen design unchanged |
 
 Release 1.0 stays buildable from its own commit. Each release is `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of its commit, which builds both versions to GDS and
@@ -31,22 +31,20 @@ hand-off views and gives SIGNOFF PASS with `--release` for both sign-off configu
 frozen design, and `kgen_eco`, the frozen routed database with the zeroization ECO. The ECO version
 is the one to integrate; the frozen one is kept as the ECO's reference.
 
-Release 1.1 has not been run. Its ECO layout (run eco-1.1) was built from the committed sources and
-judged in one whole sign-off run with `--record` (run eco-record-1.1), which gave SIGNOFF PASS for
-`kgen_eco` (29 checks, every one in both modes at SS, TT and FF, goals 5 of 5) and wrote its
-figures to `runs/signoff.csv`; the project's own checks passed on that layout (`runs/eco-1.1.rst`).
-The clean `make signoff SIGNOFF_FLAGS=--release` of both versions is the step that makes release
-1.1. Until then the released version to integrate is release 1.0's ECO (commit 7c4230c).
+Release 1.1 is the current release, and its ECO version is the one to integrate. Run release-1.1,
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 2b1b797 with an empty home, gave
+SIGNOFF PASS for `kgen` (29 checks) and `kgen_eco` (30 checks), with the figures recorded by runs
+signoff-4 and eco-record-1.1, and the project's checks passed on both layouts
+(`runs/release-1.1.rst`). Its ECO layout is byte-identical to that of run eco-1.1.
 
 ## Targets and results
 
-The frozen column comes from the sign-off command in run release-1, a clean build of commit 7c4230c,
-and the ECO column from the whole sign-off run eco-record-1.1 on the release 1.1 ECO layout of
-commit 22e8510 (run eco-1.1), unless a row names another source. Release 1.1 itself, one clean
-`make signoff SIGNOFF_FLAGS=--release` of both versions, has not been run yet. The level is flat, so
-there is no hierarchy to time across, and no partition views or flat top-level timing are made.
+Both columns come from the sign-off command in run release-1.1, a clean build of commit 2b1b797,
+unless a row names another source. The frozen figures equal those of run release-1 (commit
+7c4230c), whose frozen layout is the same byte for byte. The level is flat, so there is no
+hierarchy to time across, and no partition views or flat top-level timing are made.
 
-| Target (the specification's) | Limit | Frozen (`kgen`, release-1) | ECO 1.1 (`kgen_eco`, eco-record-1.1) |
+| Target (the specification's) | Limit | Frozen (`kgen`, release-1.1) | ECO 1.1 (`kgen_eco`, release-1.1) |
 |---|---|---|---|
 | Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +97.2 ps |
 | Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
@@ -72,15 +70,15 @@ there is no hierarchy to time across, and no partition views or flat top-level t
 | Power (workload over the key, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.7 mW, 166.1 mW in the SRAMs |
 | Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs | 96 of 96 runs |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.0% |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 96.7% and 100% caught |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 100% and 100% caught |
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. The ECO's
 power is counted over the key alone (from `key_start_ns` to `key_end_ns`, which its bench prints),
 as the frozen workload run is, since the zeroization cases that its bench runs afterwards have far
 less activity. Short excerpts of each configuration's report and its worst path in each mode and
-corner are in `runs/release-1/`, and the recorded figures in `runs/signoff.csv` (written by runs
-signoff-4 and eco-record; the release compared its figures with them). The static drop is inside
+corner are in `runs/release-1.1/`, and the recorded figures in `runs/signoff.csv` (written by runs
+signoff-4 and eco-record-1.1; the release compared its figures with them). The static drop is inside
 the specification's 3% but over the 1.5% that the specification set aside for the block at the
 polynomial SRAM, which leaves the top 1.2% there (specification, Power grid).
 
@@ -209,8 +207,8 @@ output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
 PASS counts. Items not yet met stand in `signoff/pending`, which is empty. `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` from a clean checkout takes about three hours (run
-release-1), most of it in the two sign-off runs' gate-level simulations and sampled DRC. A release
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` from a clean checkout takes three to three and a half hours
+(runs release-1 and release-1.1), most of it in the two sign-off runs' gate-level simulations and sampled DRC. A release
 compares its figures with `runs/signoff.csv`: after a change that moves them, record them first in a
 run of their own (`SIGNOFF_FLAGS=--record`, or `ECO_SIGNOFF_FLAGS=--record` with `make
 eco-signoff`), commit the file, then release.
