@@ -30,6 +30,6 @@ release-1,7c4230c,signoff,131.4,0,12.8,0,0,111971,17673,"make signoff SIGNOFF_FL
 eco-bench-1.1,e101bcc,bench,,,,,,,,"ECO configuration on the release 1.1 patches: lock, design, bench (12 runs, 7.8 million cycles), coverage 100/99.0, mutants 29/30 and 20/20 (survivor: column interval size bit at a restart); bench_zeroize_cycles 2051, worst 2052"
 eco-1.1,22e8510,eco,71.4,,10.7,1,0,,,"release 1.1 ECO on the frozen routed layout (flow figures): 2791 cells added (199 flops), 420 swept, 231 points rewired, 13 new leaf buffers, repair 1998 cells and 3423 nets, one gcell edge over the reduced capacity, no router marker; tries before: 875 and 139 edges with the zeroizer in the lane channels, 75 markers at 72% spread, clock-pin slew 137.7 ps on six frozen leaves"
 eco-record-1.1,22e8510,signoff,97.2,0,10.1,1,0,115153,18026,"whole signoff run signoff/kgen_eco.toml --record on the release 1.1 ECO layout: SIGNOFF PASS, 29 checks, goals 5/5 (zeroization 2051, worst 2052); 3653 cells added, 471 removed, 205 resized, 92 moved, 8956 nets rerouted; clock-pin slew 38.5 ps, IR 1.78%, power 202.7 mW, gatesim 96 of 96, mutants 96.7/100, DRC 0 in 279 windows; 21 figures written to runs/signoff.csv"
-drc-eco-draws,22e8510,drc,,,,,0,,,"drc draws on the release 1.1 ECO layout: sign-off draw of eco-record-1.1 and seeds 1 to 4, no marker; 597 of 1394 windows judged (42.8%); 17.4% of the windows wholly over an SRAM, 56.8% of those without one; seeds 5, 6, 14, 15, 21, 22, 27, 28 not yet run"
+drc-eco-draws,22e8510,drc,,,,,0,,,"drc draws on the release 1.1 ECO layout: sign-off draw of eco-record-1.1 and seeds 1 to 6, 14, 15, 21, 22, 27, 28, no marker; 820 of 1394 windows judged (58.8%); 39.9% of the windows wholly over an SRAM, 68.6% of those without one"
 eco-bench-1.1-restart,d90b074,bench,,,,,,,,"ECO configuration with the bench case of a restart with two matrix columns pending and a second core reset at R + 5: lock, design, bench 12 of 12, coverage 100/99.0, mutants 30/30 and 20/20 (the column interval size bit caught by zeroize seed 2, and failed by hand in a copy of the RTL); bench_zeroize_cycles 2051, worst 2052"
 release-1.1,2b1b797,signoff,97.2,0,10.1,1,0,115153,18026,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS kgen (29 checks, 131.4/12.8 ps, as release-1) and kgen_eco (30 checks, 97.2/10.1 ps, 115153 cells, zeroize 2051 and worst 2052 cycles, power 202.7 mW over the key, mutants 30/30); record 20/20 and 23/23; frozen layout byte-identical to release-1, ECO DEF and netlist to eco-1.1; project checks pass on both layouts; 3 h 27 min"

@@ -53,7 +53,7 @@ hierarchy to time across, and no partition views or flat top-level timing are ma
 | Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | 17.2 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM | 1.78% (12.4 mV) |
-| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn (run eco-record-1.1); 0 in 597 windows over 5 draws (run drc-eco-draws) |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn; 0 in 820 windows over 13 draws (run drc-eco-draws) |
 | Routing, opens and shorts | no marker | 0 | 0 |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
@@ -113,8 +113,8 @@ draws others. On the frozen layout, the sign-off draw and twelve further seeds f
 judged 754 windows together, 54.1% of the die (`runs/drc-draws.rst`, counted by
 `scripts/drc_windows.py`); the draws overlap heavily and favour logic
 (`scripts/drc_window_classes.py`). On the release 1.1 ECO layout, the sign-off draw of run eco-record-1.1
-and seeds 1 to 4 found no marker and judged 597 windows, 42.8% of the die (`runs/drc-eco-draws.rst`);
-the other eight seeds that judged the frozen layout have not yet run on it.
+and the same twelve seeds found no marker and judged 820 windows, 58.8% of the die
+(`runs/drc-eco-draws.rst`).
 
 ### Known and left as it is
 
@@ -133,7 +133,8 @@ the other eight seeds that judged the frozen layout have not yet run on it.
   `runs/eco-bench-1.1.rst`).
 - Four branch arms of the ECO (the restart's handling of random power-up pointers) are not reached
   by the bench (99.0% of branches).
-- 46% of the frozen die is not judged by DRC, and 57% of the release 1.1 ECO layout's, as above.
+- 46% of the frozen die is not judged by DRC, and 41% of the release 1.1 ECO layout's (60% of the
+  windows wholly over an SRAM there), as above.
 - The rtl check proves all but one of the frozen netlist's 75,916 compare points equal to the RTL;
   that one (`u_evaluator.support_address[1]`) rests on 20,000 random cycles. The ECO netlist is
   proved equal to the patched RTL in full.
