@@ -154,12 +154,12 @@ eco-scan-shift: $(ECO_BACKEND)/kgen.def
 
 # Clock report and hold-buffer count on the ECO's layout, by the frozen layout's rules
 ECO_CLOCK_REPORTS := $(ECO_BACKEND)/clock_report_slow.txt $(ECO_BACKEND)/clock_report_fast.txt
-ECO_HOLD_REPORTS := $(ECO_BACKEND)/hold_buffers_slow.txt $(ECO_BACKEND)/hold_buffers_fast.txt
+ECO_HOLD_REPORTS := $(ECO_BACKEND)/hold_buffers_fast.txt $(ECO_BACKEND)/hold_buffers_bad.txt
 .PHONY: eco-clock-report eco-hold-buffers
 eco-clock-report: $(ECO_CLOCK_REPORTS)
 eco-hold-buffers: $(ECO_HOLD_REPORTS)
 $(foreach corner,slow fast,$(eval $(call clock_report,$(corner),$(ECO_BACKEND),ECO_ENV)))
-$(foreach corner,slow fast,$(eval $(call hold_report,$(corner),$(ECO_BACKEND),ECO_ENV)))
+$(eval $(call hold_report,$(ECO_BACKEND),ECO_ENV))
 
 # Sign-off of the ECO database; ECO_SIGNOFF_FLAGS passes --record or --release on
 ECO_SIGNOFF_FLAGS ?=
@@ -167,3 +167,16 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco-layout
 	signoff run signoff/kgen_eco.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
 	$(MAKE) eco-equiv eco-scan-shift eco-clock-report eco-hold-buffers
+
+# Where the ECO layout's hold buffers came from, with the frozen layout's stages first (make hold-cause)
+.PHONY: eco-hold-cause
+eco-hold-cause: $(ECO_BACKEND)/hold_buffers_fast.txt
+	$(call hold_final_tables,$(ECO_BACKEND),ECO_ENV,$(ECO_DIR)/signoff/parasitics/FF.spef)
+	$(call hold_endpoints,$(ECO_BACKEND),ECO_ENV,eco2_global,$(ECO_BACKEND)/eco_2_repair.odb,global_routing)
+	@test -s $(BACKEND_DIR)/hold-cause/cts_placement.tsv || { echo "eco-hold-cause: run make hold-cause first" >&2; exit 1; }
+	python3 scripts/hold_stages.py --signoff $(ECO_BACKEND)/hold-cause/final_signoff.tsv \
+	    $(foreach wires,placement global extraction,--estimate $(wires)=$(ECO_BACKEND)/hold-cause/final_$(wires).tsv) \
+	    $(HOLD_CAUSE_FROZEN_STAGES) \
+	    --stage "ECO global route=$(ECO_BACKEND)/eco_2_repair.v=$(ECO_BACKEND)/hold-cause/eco2_global.tsv=global" \
+	    --stage "ECO routed=$(ECO_BACKEND)/eco_4_routed.v=$(ECO_BACKEND)/hold-cause/final_extraction.tsv=extraction" \
+	    --count $(ECO_BACKEND)/hold_buffers_fast.txt --final $(ECO_BACKEND)/kgen.v | tee $(ECO_BACKEND)/hold-cause/tables.rst

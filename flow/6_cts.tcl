@@ -1,4 +1,4 @@
-# Clock trees of Kanab-KGEN, then setup and hold repair at the slow and fast corners
+# Clock trees of Kanab-KGEN, then setup repair at the slow corner
 source [file join [file dirname [info script]] backend_settings.tcl]
 
 read_corner_libraries
@@ -84,13 +84,14 @@ set ::clock_tree_built 1
 read_stage_constraints
 estimate_parasitics -placement
 
-# Repair, setup at the slow corner and hold at the fast one
+# Repair of setup at the slow corner. Hold waits for the routed database (flow/8_eco.tcl), whose
+# extraction agrees with sign-off's; hold repaired on this placement's estimates was padded again
+# at each later stage.
 run_hook repair_options
 repair_design
 functional_mode
 repair_timing -setup -setup_margin $cts_setup_margin
 flow_mode
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

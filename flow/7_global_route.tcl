@@ -31,7 +31,6 @@ repair_design
 functional_mode
 repair_timing -setup -setup_margin $route_setup_margin
 flow_mode
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repaired.rpt
 

@@ -1,4 +1,5 @@
-# Routed-database ECO of Kanab-KGEN: the control clock on extracted wires and the last timing violations
+# Routed-database ECO of Kanab-KGEN: the control clock on extracted wires, the last setup violations and
+# the layout's hold repair
 source [file join [file dirname [info script]] backend_settings.tcl]
 
 read_corner_libraries
@@ -9,6 +10,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+# The port budgets take a reference register's clock arrival, chosen when the constraints are read:
+# read again on extracted wires, they choose the register that sign-off chooses
+read_stage_constraints
 report_stage_timing 8_eco_before
 
 # Cells as routed
@@ -69,7 +73,11 @@ run_hook repair_options
 functional_mode
 repair_timing -setup -setup_margin 0
 flow_mode
-repair_timing -hold -hold_margin $eco_hold_margin
+# Hold, in both modes at once, to the margin of the settings at the ends that miss it, and no further
+set hold_options {}
+run_hook hold_options
+require_hold_options $hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 filler_placement $filler_masters
 global_connect
@@ -110,5 +118,7 @@ puts "route: [count_markers $build_dir/8_eco_drc.rpt] markers from the router's 
 write_stage 8_eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+read_stage_constraints
 report_stage_timing 8_eco
 report_design_area
+check_routed_hold eco

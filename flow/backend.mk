@@ -210,16 +210,86 @@ $(2)/clock_report_$(1).txt:
 endef
 $(foreach corner,slow fast,$(eval $(call clock_report,$(corner),$(BACKEND_DIR),BACKEND_ENV)))
 
-# Hold buffers that the timer no longer needs, by corner, on the hand-off parasitics
-HOLD_REPORTS := $(BACKEND_DIR)/hold_buffers_slow.txt $(BACKEND_DIR)/hold_buffers_fast.txt
+# Hold buffers that the timer no longer needs at the fast corner, on the hand-off parasitics. A round
+# counts them and removes them all; where an endpoint then loses the hold margin, the script lists
+# the counted buffers in its fan-in and ends with code 3, and the next round leaves them out. The
+# bad case forces the buffer that the count finds most needed onto the passing list, and must be
+# rejected by the removal test.
+HOLD_ROUNDS := 5
+HOLD_REPORTS := $(BACKEND_DIR)/hold_buffers_fast.txt $(BACKEND_DIR)/hold_buffers_bad.txt
 hold-buffers: $(HOLD_REPORTS)
 
+# $(call hold_report,FOLDER,ENVIRONMENT)
 define hold_report
-$$(eval $$(call inputs_of,$(2)/hold_buffers_$(1).txt,flow/hold_buffers.tcl $(2)/kgen.def $(2)/views/kgen.spef $(BACKEND_COMMON)))
-$(2)/hold_buffers_$(1).txt:
-	$$($(3)) HOLD_CORNER=$(1) HOLD_SPEF=$(2)/views/kgen.spef HOLD_REPORT=$$@.new $(PNR) flow/hold_buffers.tcl \
-	    > $(2)/hold_buffers_$(1).log 2>&1 || { rm -f $$@.new; tail -20 $(2)/hold_buffers_$(1).log; exit 1; }
-	mv $$@.new $$@
-	@head -1 $$@
+$$(eval $$(call inputs_of,$(1)/hold_buffers_fast.txt,flow/hold_buffers.tcl $(1)/kgen.def $(1)/views/kgen.spef $(BACKEND_COMMON)))
+$(1)/hold_buffers_fast.txt:
+	rm -f $(1)/hold_buffers_excluded.txt $$@.new
+	for round in $$$$(seq $(HOLD_ROUNDS)); do \
+	  $$($(2)) HOLD_CORNER=fast HOLD_SPEF=$(1)/views/kgen.spef HOLD_REPORT=$$@.new \
+	    HOLD_EXCLUDE=$(1)/hold_buffers_excluded.txt $(PNR) flow/hold_buffers.tcl > $(1)/hold_buffers_fast_$$$$round.log 2>&1 \
+	    && status=0 || status=$$$$?; \
+	  grep "^hold_buffers:" $(1)/hold_buffers_fast_$$$$round.log || true; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; head -3 $$@; exit 0; fi; \
+	  if [ $$$$status -ne 3 ]; then tail -20 $(1)/hold_buffers_fast_$$$$round.log; exit 1; fi; \
+	done; \
+	echo "hold_buffers: no list passed the removal test in $(HOLD_ROUNDS) rounds" >&2; exit 1
+
+$$(eval $$(call inputs_of,$(1)/hold_buffers_bad.txt,$(1)/hold_buffers_fast.txt))
+$(1)/hold_buffers_bad.txt:
+	$$($(2)) HOLD_CORNER=fast HOLD_SPEF=$(1)/views/kgen.spef HOLD_REPORT=$(1)/hold_buffers_bad.list \
+	    HOLD_EXCLUDE=$(1)/hold_buffers_excluded.txt HOLD_FORCE=auto $(PNR) flow/hold_buffers.tcl \
+	    > $(1)/hold_buffers_bad.log 2>&1 && status=0 || status=$$$$?; \
+	grep "^hold_buffers:" $(1)/hold_buffers_bad.log || true; \
+	if [ $$$$status -ne 1 ] || ! grep -q "^hold_buffers: FAILED: the removal test rejects" $(1)/hold_buffers_bad.log; then \
+	  echo "hold_buffers: the bad case was not rejected (exit code $$$$status)" >&2; exit 1; fi
+	grep "^hold_buffers:" $(1)/hold_buffers_bad.log > $$@
+	grep "^lost:" $(1)/hold_buffers_bad.list >> $$@
 endef
-$(foreach corner,slow fast,$(eval $(call hold_report,$(corner),$(BACKEND_DIR),BACKEND_ENV)))
+$(eval $(call hold_report,$(BACKEND_DIR),BACKEND_ENV))
+
+# Where the hold buffers of a routed folder came from (runs/hold-cause.rst). Each endpoint's worst hold
+# path at the fast corner is tabled with sign-off's wires of the last sign-off run, with each stage's
+# estimate on the final layout, and on the stages' own databases with their own wires; then
+# scripts/hold_stages.py writes the tables. HOLD_CAUSE_PATHS names endpoints whose paths are written in full.
+HOLD_CAUSE_PATHS ?=
+# The margin of the stages that made the layout, and the count that the tables use (the build's own by
+# default; runs/hold-cause.rst judged release 1.1 with its 10 ps margin, HOLD_MARGIN=10)
+HOLD_CAUSE_MARGIN ?= 12
+HOLD_CAUSE_COUNT ?= $(BACKEND_DIR)/hold_buffers_fast.txt
+# $(call hold_endpoints,FOLDER,ENVIRONMENT,TABLE,DATABASE,WIRES)
+define hold_endpoints
+	$($(2)) HOLD_DB=$(4) HOLD_PARASITICS=$(5) HOLD_OUTPUT=$(1)/hold-cause/$(3).tsv HOLD_SLACK_MAX=100000 \
+	    HOLD_PATHS='$(HOLD_CAUSE_PATHS)' $(PNR) flow/hold_endpoints.tcl > $(1)/hold-cause/$(3).log 2>&1 \
+	    || { tail -20 $(1)/hold-cause/$(3).log; exit 1; }
+	@tail -1 $(1)/hold-cause/$(3).log
+
+endef
+
+# $(call hold_final_tables,FOLDER,ENVIRONMENT,SIGN-OFF SPEF)
+define hold_final_tables
+	@test -s $(3) || { echo "hold-cause: no sign-off parasitics $(3): run sign-off first" >&2; exit 1; }
+	@mkdir -p $(1)/hold-cause
+	$(call hold_endpoints,$(1),$(2),final_signoff,$(1)/kgen.odb,$(3))
+	$(call hold_endpoints,$(1),$(2),final_placement,$(1)/kgen.odb,placement)
+	$(call hold_endpoints,$(1),$(2),final_global,$(1)/kgen.odb,global_routing)
+	$(call hold_endpoints,$(1),$(2),final_extraction,$(1)/kgen.odb,extraction)
+endef
+
+# The frozen layout's repairing stages, each with its netlist, its own endpoint table and its kind of wires
+HOLD_CAUSE_FROZEN_STAGES = \
+    --stage "clock tree=$(BACKEND_DIR)/6_cts.v=$(BACKEND_DIR)/hold-cause/cts_placement.tsv=placement" \
+    --stage "global route=$(BACKEND_DIR)/7_global_route.v=$(BACKEND_DIR)/hold-cause/gr_global.tsv=global" \
+    --stage "routed=$(BACKEND_DIR)/8_eco.v=$(BACKEND_DIR)/hold-cause/final_extraction.tsv=extraction"
+
+.PHONY: hold-cause
+hold-cause: $(BACKEND_DIR)/hold_buffers_fast.txt
+	$(call hold_final_tables,$(BACKEND_DIR),BACKEND_ENV,$(BUILD)/signoff/kgen/parasitics/FF.spef)
+	$(call hold_endpoints,$(BACKEND_DIR),BACKEND_ENV,cts_placement,$(BACKEND_DIR)/6_cts.odb,placement)
+	$(call hold_endpoints,$(BACKEND_DIR),BACKEND_ENV,gr_before,$(BACKEND_DIR)/6_cts.odb,global_route)
+	$(call hold_endpoints,$(BACKEND_DIR),BACKEND_ENV,gr_global,$(BACKEND_DIR)/7_global_route.odb,global_routing)
+	$(call hold_endpoints,$(BACKEND_DIR),BACKEND_ENV,dr_extraction,$(BACKEND_DIR)/8_detail_route.odb,extraction)
+	python3 scripts/hold_stages.py --signoff $(BACKEND_DIR)/hold-cause/final_signoff.tsv \
+	    $(foreach wires,placement global extraction,--estimate $(wires)=$(BACKEND_DIR)/hold-cause/final_$(wires).tsv) \
+	    $(HOLD_CAUSE_FROZEN_STAGES) \
+	    --before "global route=$(BACKEND_DIR)/hold-cause/gr_before.tsv=$(HOLD_CAUSE_MARGIN)" \
+	    --count $(HOLD_CAUSE_COUNT) --final $(BACKEND_DIR)/kgen.v | tee $(BACKEND_DIR)/hold-cause/tables.rst

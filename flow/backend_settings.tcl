@@ -100,6 +100,113 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Hold repair on the routed database needs the router's option that limits it to the ends that miss
+# the margin (tools/hooks/hold_options.tcl); without it the repair pads ends that meet it as well.
+proc require_hold_options {options} {
+  if {[llength $options] == 0} {
+    error "hold repair: no options limit it to the ends that miss the margin (hold_options hook)"
+  }
+}
+
+# Hold at the fast corner of the routed layout, on the extraction read last, against the floor
+proc check_routed_hold {tag} {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  if {$slack < $::hold_floor} {
+    error [format "%s: hold slack %.1f ps on extracted wires, under the floor of %.1f ps" $tag $slack $::hold_floor]
+  }
+  puts [format "%s: hold slack %.1f ps on extracted wires, floor %.1f ps" $tag $slack $::hold_floor]
+}
+
+# Hold buffers
+# Instances of hold repair are named hold*. A buffer's delay is the latest change of arrival from its
+# driver's output to its loads, over rise and fall, which holds its own wires.
+proc earliest {pin} {
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+}
+
+proc delay_through {name} {
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set driver [get_pins -of_objects $input_net -filter "direction == output"]
+  if {$driver eq ""} {
+    set driver [get_ports -of_objects $input_net]
+  }
+  lassign [earliest [lindex $driver 0]] driver_rise driver_fall
+  set delay 0.0
+  set output_net [get_nets -of_objects [get_pins $name/Y]]
+  foreach load [concat [get_pins -of_objects $output_net -filter "direction == input"] [get_ports -quiet -of_objects $output_net]] {
+    lassign [earliest $load] rise fall
+    set delay [expr {max($delay, $rise - $driver_rise, $fall - $driver_fall, $rise - $driver_fall, $fall - $driver_rise)}]
+  }
+  return $delay
+}
+
+proc endpoint_slack {pin} {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+# The hold buffers that can go while every endpoint keeps the margin (or, below it, what it has).
+# Taken in order of delay, a buffer is counted when every endpoint in its fan-out still has that much
+# slack over the margin, after the buffers counted before it; its delay is then taken from each of
+# those endpoints, so that an endpoint behind several counted buffers pays for all of them. Buffers
+# named in the dict excluded are left on. Returns a dict of buffers (all of them), unneeded (in the
+# order counted), delays and endpoints_of (by buffer, endpoints as the timer's objects, which outlive
+# the removal of buffers elsewhere), slack_before (by endpoint) and spare (what each endpoint has left).
+proc count_hold_buffers {margin excluded} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  set entries {}
+  set delays [dict create]
+  set endpoints_of [dict create]
+  set slack_before [dict create]
+  foreach name $buffers {
+    set ends [get_fanout -from [get_pins $name/Y] -endpoints_only -flat]
+    dict set endpoints_of $name $ends
+    foreach end $ends {
+      if {![dict exists $slack_before $end]} {
+        dict set slack_before $end [endpoint_slack $end]
+      }
+    }
+    set delay [delay_through $name]
+    lappend entries [list $name $delay]
+    dict set delays $name $delay
+  }
+  set spare [dict create]
+  dict for {end slack} $slack_before {
+    dict set spare $end [expr {$slack - $margin}]
+  }
+  set unneeded {}
+  foreach entry [lsort -real -increasing -index 1 $entries] {
+    lassign $entry name delay
+    if {[dict exists $excluded $name]} {
+      continue
+    }
+    set fits [expr {[llength [dict get $endpoints_of $name]] > 0}]
+    foreach end [dict get $endpoints_of $name] {
+      if {[dict get $spare $end] < $delay} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      lappend unneeded $name
+      foreach end [dict get $endpoints_of $name] {
+        dict set spare $end [expr {[dict get $spare $end] - $delay}]
+      }
+    }
+  }
+  return [dict create buffers $buffers unneeded $unneeded delays $delays endpoints_of $endpoints_of \
+    slack_before $slack_before spare $spare]
+}
+
 # Clock trees
 proc mean {values} {
   if {[llength $values] == 0} {
@@ -216,8 +323,19 @@ set small_clock_buffer BUFx4_ASAP7_75t_L
 
 # Timing repair after the tree
 set cts_setup_margin 10
-set hold_margin 10
-set eco_hold_margin 5
+
+# Hold is repaired once, on the routed database's extracted wires, and only at the ends that miss the
+# margin. On release 1.1's layouts each stage's repair (placement estimates, global routes, extracted
+# wires) padded ends that already met its margin and stacked on the one before, and the count of
+# unneeded buffers found 3,848 of 6,328 (frozen) and 4,102 of 6,366 (ECO) (runs/hold-cause.rst).
+# The margin covers the extraction's disagreement with sign-off's at the ends within 40 ps of hold,
+# measured on both 1.1 layouts: the flow's extraction read hold up to 11.5 ps better, at registers
+# behind the product slices' clock gates whose clock it reads 9 to 13 ps early.
+set hold_margin 12
+# The routed layout's hold at the fast corner, on the final extraction, may fall a little under the
+# margin where rerouting shortened a repaired path, but not under the worst optimism measured: below
+# it sign-off may read a miss, and the stage fails.
+set hold_floor 11.5
 
 # Routing
 # A reserve on M4 and above overflowed the north strip over band 2, where the wires that leave

@@ -1,4 +1,4 @@
-# ECO of Kanab-KGEN: design and timing repair on the global routes, setup at the slow corner and hold at the fast one
+# ECO of Kanab-KGEN: design and setup repair on the global routes; hold waits for the routed database
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 
@@ -38,7 +38,6 @@ repair_design
 functional_mode
 repair_timing -setup -setup_margin $route_setup_margin {*}$eco_setup_options
 flow_mode
-repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 
 # Only new and resized cells move
 set changed [changed_cells $before]

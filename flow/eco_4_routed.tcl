@@ -10,6 +10,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+# Port budgets read again on extracted wires, as in the frozen routed stage
+read_stage_constraints
 report_stage_timing eco_4_before
 
 set block [ord::get_db_block]
@@ -17,9 +19,10 @@ set db [ord::get_db]
 set before [cell_snapshot]
 
 # Repair
-# Hold is repaired to the frozen flow's margin before routing, not the routed stage's smaller one:
-# the sweep takes loads off frozen nets, whose paths then run faster, and on the gated product
-# trees sign-off read such a path 6 ps shorter in hold than this extraction does.
+# Hold is repaired here alone, to the frozen flow's margin, which covers the extraction's
+# disagreement with sign-off's (flow/backend_settings.tcl): the sweep takes loads off frozen nets,
+# whose paths then run faster, and on the gated product trees sign-off reads hold up to 11.5 ps
+# shorter than this extraction does.
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -32,7 +35,28 @@ run_hook eco/repair_options
 functional_mode
 repair_timing -setup -setup_margin 0 {*}$eco_setup_options
 flow_mode
+require_hold_options $eco_hold_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+
+# Hold buffers that the ECO left unneeded. The frozen layout's hold buffers were placed for its own
+# paths; the ECO puts new logic before some endpoints, links new flops into the scan chains and routes
+# every net globally anew, so some of them now only add delay. Those that the count of
+# flow/hold_buffers.tcl finds unneeded on this stage's wires go, their nets are routed again, and
+# hold repair then mends any end that their removal took below the margin.
+set count [count_hold_buffers $hold_margin [dict create]]
+set recovered [dict get $count unneeded]
+set recovery_nets {}
+foreach name $recovered {
+  foreach pin {A Y} {
+    lappend recovery_nets [[[$block findInst $name] findITerm $pin] getNet]
+  }
+}
+set recovery_nets [lmap net $recovery_nets {$net getName}]
+if {[llength $recovered] > 0} {
+  remove_buffers {*}$recovered
+  repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+}
+puts "eco: [llength $recovered] of [llength [dict get $count buffers]] hold buffers removed as unneeded"
 
 set changed [changed_cells $before]
 legalize_new $changed
@@ -50,6 +74,11 @@ foreach inst $changed {
     }
   }
 }
+foreach name $recovery_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set touched $name 1
+  }
+}
 destroy_wires [dict keys $touched]
 puts "eco: [llength $changed] cells added or resized on extracted wires, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_4_congestion.rpt
@@ -60,5 +89,7 @@ write_stage eco_4_routed
 
 # Reports on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+read_stage_constraints
 report_stage_timing eco_4
 report_design_area
+check_routed_hold eco
