@@ -11,7 +11,8 @@ design (the specification's Zeroization section and the interface document) befo
 written, by a reviewer who had no part in it. F1 to F9 come from the same kind of review of release
 1.1's change to it, the sweep during a held core reset and from a format error's bad beat, before
 that RTL was written; E1 and E5, which release 1.0 left as limitations, have their release 1.1 fix in
-their rows.
+their rows. J1 and J2 come from the analysis of release 1.1's hold buffers (``runs/hold-cause.rst``),
+read against sign-off's reports by a reviewer who had no part in it, before release 1.2's layouts.
 
 Testbench runs are named by their ``+test=`` name (workload, retry, format, backpressure, resets,
 regs), and flow runs by their stage. "The zeroization bench" means the runs that the ECO's testbench
@@ -326,6 +327,47 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
      - low
      - Each corrected in the interface.
      - None needed (wording).
+   * - J1
+     - Hold repair inserts far more buffers than the routed layout needs: release 1.1's frozen
+       layout carries 6,328 and the ECO layout 6,366, of which 3,481 and 3,575 are unneeded at FF by
+       the count of J2 at a 12 ps margin. The clock-tree stage inserted 2,416, the global-route stage
+       3,337 and the routed stage 575, and left the ends they repaired with median slacks of 20 to
+       36 ps on their own wires against margins of 10 and 5 ps: the router's hold repair pads ends
+       that already meet its margin, and each stage padded on top of the last. Estimates before
+       routing read hold within 7 to 37 ps of sign-off's extraction at the tails, and a repair on them
+       picks the ends they read too low. The review found the causal text overstated (the selection
+       effect, setup repair resizing between hold repairs, and scan order across clock-gate domains
+       were not isolated), the 12 ps margin one layout's worst case with 0.5 ps to spare and of
+       unknown mechanism, the padding option in an uncommitted hook that a missing hook would drop
+       silently, no stage check of hold after the final extraction, and seven figures misquoted.
+     - medium
+     - Hold is repaired once, on the routed database's extraction (the one within -2.8 to +7.4 ps of
+       sign-off's at p1 and p99, 11.5 ps at worst), only at the ends that miss a 12 ps margin taken
+       from that measurement; the clock-tree and global-route stages, and the ECO's global-route
+       stage, repair setup only. The constraints are read again after extraction, so that input
+       port budgets take sign-off's reference registers. The routed stages fail without the option
+       that stops padding, and when the final extraction reads under 11.5 ps of hold. The ECO's
+       routed stage also removes the frozen hold buffers that its change left unneeded, by J2's
+       count, and repairs again any end that this takes below the margin. The record was corrected
+       and its limits stated; the margin is re-measured on the 1.2 layouts. Scan order across
+       clock-gate domains is left as it is.
+     - Run hold-cause-1.1 (``runs/hold-cause.rst``), the 1.2 layouts' count and ``make hold-cause``
+       on them, and sign-off of release 1.2 at every corner in both modes.
+   * - J2
+     - The hold-buffer count overstates: it credited each chain on a path with the path's whole
+       slack, and removing all the buffers it counted left -3.4 ps (frozen) and -3.9 ps (ECO) of hold
+       at FF, so it cannot judge a recovery. The review added that the new count judges on the
+       flow's extraction (so at 10 ps a counted buffer may leave sign-off near -1.5 ps), that its bad
+       case forces a buffer far over its spare (a smoke test of the failure path), and that the wire
+       model of its removal test was not shown.
+     - medium
+     - Count by removal: each buffer's delay, from its driver's output to its loads, is charged to
+       every endpoint in its fan-out, and a buffer is counted only while all of them keep the margin;
+       then all counted buffers are removed at once and every endpoint timed again, a joined net
+       keeping only its input net's extracted wires. An endpoint that lost the margin fails the
+       round and its buffers are left out of the next. Figures are given at the flow's margin, 12 ps.
+     - ``make hold-buffers`` and ``make eco-hold-buffers`` (the bad case, a needed buffer forced
+       onto the list, is rejected in every run); run hold-cause-1.1 for release 1.1's figures.
    * - C1
      - The lane forms b with two 256:1 selects per band, at p mod 256 and q mod 256, in place of an
        AND with a 768-bit mask and a 256-input XOR tree, and only mask unit 0 searches for q. Worked
