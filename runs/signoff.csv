@@ -24,17 +24,17 @@ kgen_eco,bench_key_start_ns,4860
 kgen_eco,bench_lanes,3
 kgen_eco,bench_pivot_pass_cycles,1036
 kgen_eco,bench_zeroize_cycles,2051
-kgen_eco,cell_area_um2,18025.5
+kgen_eco,cell_area_um2,17668.9
 kgen_eco,core_area_um2,130918
 kgen_eco,die_area_um2,134076
 kgen_eco,excepted_endpoints,12
 kgen_eco,exceptions,6
-kgen_eco,hold_slack_ns,0.010148
+kgen_eco,hold_slack_ns,0.001736
 kgen_eco,max_delays_ns,1.176
 kgen_eco,period_ns,1.176
 kgen_eco,pivot_pass_excess_cycles,0
-kgen_eco,power_mw,202.741
-kgen_eco,setup_slack_ns,0.097228
+kgen_eco,power_mw,202.627
+kgen_eco,setup_slack_ns,0.073156
 kgen_eco,synth_cells,94160
 kgen_eco,timed_endpoints,105500
-kgen_eco,wire_length_um,1.6606e+06
+kgen_eco,wire_length_um,1.65647e+06
