@@ -33,3 +33,9 @@ eco-record-1.1,22e8510,signoff,97.2,0,10.1,1,0,115153,18026,"whole signoff run s
 drc-eco-draws,22e8510,drc,,,,,0,,,"drc draws on the release 1.1 ECO layout: sign-off draw of eco-record-1.1 and seeds 1 to 6, 14, 15, 21, 22, 27, 28, no marker; 820 of 1394 windows judged (58.8%); 39.9% of the windows wholly over an SRAM, 68.6% of those without one"
 eco-bench-1.1-restart,d90b074,bench,,,,,,,,"ECO configuration with the bench case of a restart with two matrix columns pending and a second core reset at R + 5: lock, design, bench 12 of 12, coverage 100/99.0, mutants 30/30 and 20/20 (the column interval size bit caught by zeroize seed 2, and failed by hand in a copy of the RTL); bench_zeroize_cycles 2051, worst 2052"
 release-1.1,2b1b797,signoff,97.2,0,10.1,1,0,115153,18026,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS kgen (29 checks, 131.4/12.8 ps, as release-1) and kgen_eco (30 checks, 97.2/10.1 ps, 115153 cells, zeroize 2051 and worst 2052 cycles, power 202.7 mW over the key, mutants 30/30); record 20/20 and 23/23; frozen layout byte-identical to release-1, ECO DEF and netlist to eco-1.1; project checks pass on both layouts; 3 h 27 min"
+hold-cause-1.1,2b1b797,analysis,,,,,,,,"release 1.1's hold buffers by stage, mode and endpoint class (runs/hold-cause.rst): frozen 6328 (clock tree 2416, global route 3337, routed 575), ECO 6366; new count unneeded at FF 3848/3935 at 10 ps and 3481/3575 at 12 ps, removal test passed, forced needed buffer rejected; stages left repaired ends at median 20 to 36 ps against 5 and 10 ps margins (padding, stacked); flow extraction reads hold up to 11.5 ps better than sign-off's at gated product-slice registers"
+hold-1.2-trial,9f8ddbb,eco,125.3,0,11.9,0,0,,,"frozen layout with hold repaired once on the routed database (12 ps margin, no padding) from the same placement: 2238 hold buffers (6328 in 1.1), 2202 of them from the routed stage, 3888 nets rerouted, no router marker; count 60 unneeded (2.7%), bad case rejected; flow figures on its extraction; sign-off --only slack on this layout: setup +131.1 ps at SS, hold +1.8 ps at FF, all corners and modes met"
+eco-1.2-trial,9f8ddbb,eco,45.4,,12.1,1,0,,,"ECO on the 1.2 frozen layout (flow figures): eco global-route stage setup only (43 hold buffers from setup repair's own guard), routed stage 79 hold buffers for 69 ends and 166 frozen hold buffers removed as unneeded, 302 nets rerouted, no router marker, one gcell edge over the reduced capacity as before; 2194 hold buffers, count 3 unneeded (0.1%); project checks pass on both layouts"
+eco-slack-1.2,9f8ddbb,signoff,73.2,0,1.7,,,,,"signoff --only slack,clocks,electrical,parasitics,frozen on the 1.2 ECO layout: slack 36 of 36 (setup +73.2 ps at SS, 24 ps under 1.1's, at the zeroizer's support-interval decrement; hold +1.7 ps at FF, flow extraction 12.1 ps), electrical, parasitics, frozen pass; abstract check 12/12 against release 1.1's ECO abstract"
+record-1.2,e293e02,signoff,131.1,0,1.8,0,0,107880,17326,"signoff run signoff/kgen.toml --record on the 1.2 frozen layout (flow of 9f8ddbb): SIGNOFF PASS, 28 checks; hold +1.8/7.5/18.4 ps at FF/TT/SS; 2238 hold buffers (6328 in 1.1), 60 unneeded at FF (2.7%); power 202.0 mW; DRC 0 in the 279 windows drawn; figures written to runs/signoff.csv"
+eco-record-1.2,e293e02,signoff,73.2,0,1.7,1,0,110962,17669,"make eco-signoff ECO_SIGNOFF_FLAGS=--record on the 1.2 ECO layout: SIGNOFF PASS, 29 checks; hold +1.7/8.1/19.1 ps at FF/TT/SS; setup 24 ps under 1.1's at the zeroizer's support-interval decrement; 2194 hold buffers (6366 in 1.1), 3 unneeded (0.1%); frozen check 3667 added, 585 removed, 179 resized, 77 moved; power 202.6 mW over the key; zeroize 2051 and 2052; mutants 30/30 and 20/20; coverage 100/99.0; the ECO's project checks passed"
