@@ -37,6 +37,30 @@ SIGNOFF PASS for `kgen` (29 checks) and `kgen_eco` (30 checks), with the figures
 signoff-4 and eco-record-1.1, and the project's checks passed on both layouts
 (`runs/release-1.1.rst`). Its ECO layout is byte-identical to that of run eco-1.1.
 
+Release 1.2 is in preparation: it recovers the area of the hold buffers, with the RTL, the ECO
+patches, the bench and every limit of release 1.1. The layout flow now repairs hold once, on the
+routed database's extraction, and only at the ends under its margin (`runs/hold-cause.rst`, design
+review J1 and J2; `runs/hold-recovery-1.2.rst`). Both layouts were rebuilt with it and recorded
+(runs record-1.2 and eco-record-1.2, SIGNOFF PASS for both), and the project's checks pass on both,
+but the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone, has not been made yet:
+release 1.1 stays the current release and the version to integrate. What 1.2 gives against 1.1, from
+those runs:
+
+| Figure (sign-off, TT power) | Frozen 1.1 | Frozen 1.2 | ECO 1.1 | ECO 1.2 |
+|---|---|---|---|---|
+| Hold buffers | 6,328 | 2,238 | 6,366 | 2,194 |
+| Unneeded at FF, 12 ps margin (`make hold-buffers`) | 3,481 (55.0%) | 60 (2.7%) | 3,575 (56.2%) | 3 (0.1%) |
+| Placed cells | 111,971 | 107,880 | 115,153 | 110,962 |
+| Cell area | 17,673 um2 | 17,326 um2 | 18,026 um2 | 17,669 um2 |
+| Leakage, total power | 2.73 mW, 202.1 mW | 2.73 mW, 202.0 mW | 2.73 mW, 202.7 mW | 2.73 mW, 202.6 mW |
+| Setup at SS | +131.4 ps | +131.1 ps | +97.2 ps | +73.2 ps |
+| Hold at FF / TT / SS | +12.8 / 22.2 / 33.8 ps | +1.8 / 7.5 / 18.4 ps | +10.1 / 17.1 / 22.7 ps | +1.7 / 8.1 / 19.1 ps |
+
+The 1.1 columns are run release-1.1's (commit 2b1b797; the count at 12 ps run on its folders), the
+1.2 columns runs record-1.2 and eco-record-1.2 (made on commit e293e02, whose layout flow is commit
+9f8ddbb's; their figures were committed in a3d12b9 and eece7a2). Nearly all of the power is in the SRAMs, so the recovery is in area and cells;
+setup and hold are discussed under "Known and left as it is".
+
 ## Targets and results
 
 Both columns come from the sign-off command in run release-1.1, a clean build of commit 2b1b797,
@@ -114,16 +138,34 @@ judged 754 windows together, 54.1% of the die (`runs/drc-draws.rst`, counted by
 `scripts/drc_windows.py`); the draws overlap heavily and favour logic
 (`scripts/drc_window_classes.py`). On the release 1.1 ECO layout, the sign-off draw of run eco-record-1.1
 and the same twelve seeds found no marker and judged 820 windows, 58.8% of the die
-(`runs/drc-eco-draws.rst`).
+(`runs/drc-eco-draws.rst`). On the 1.2 ECO layout, not yet released, the sign-off draw of run
+eco-record-1.2 and seeds 1 to 6 found no marker in 652 windows (46.8%); seeds 14, 15, 21, 22, 27 and
+28 have still to run on it (`runs/drc-eco-draws-1.2.rst`). The 1.2 frozen layout is judged by its
+sign-off draw alone (run record-1.2, no marker in 279 windows).
 
 ### Known and left as it is
 
 - The cell count, about 92,000 synthesized and 112,000 placed, is nearly twice the requirements'
   estimate of 48,000, for the reasons in the specification (Size); the size limit holds.
-- 4,132 of the 6,366 hold buffers of the ECO's routed layout (3,914 of 6,328 in the frozen one) are
-  no longer needed at the fast corner, by `make eco-hold-buffers` and `make hold-buffers`
-  (`flow/hold_buffers.tcl`). They cost area and leakage only; removing them would mean another
-  routing pass on a signed-off layout, and removing all at once leaves -3.9 ps of hold.
+- Release 1.1's layouts, the released ones, carry hold buffers that they do not need: 3,575 of the
+  ECO layout's 6,366 and 3,481 of the frozen layout's 6,328 at FF and a 12 ps margin, by the count
+  of `make hold-buffers` (every counted buffer removed at once, run hold-cause-1.1). The 1.2 layouts
+  leave 3 of 2,194 (ECO) and 60 of 2,238 (frozen) unneeded (runs record-1.2 and eco-record-1.2),
+  but are not released yet. The recovery is in area and cells (2% of cell area); power at TT moves
+  by 0.1 mW of 202 mW, nearly all of it in the SRAMs.
+- On the 1.2 layouts hold at FF is +1.8 ps (frozen) and +1.7 ps (ECO) at sign-off, against 12.8 and
+  10.1 ps in release 1.1: the flow's 12 ps margin covers only its extraction's measured disagreement
+  with sign-off's (at worst 11.8 ps, at registers behind the product slices' clock gates, of a cause
+  not found). The sign-off command's notes on closing (`signoff help closing`, ASAP7 at 20,000
+  cells and more) report hold inside a block 4 to 6 ps worse in flat timing of a top than alone; no
+  top exists here to measure it, and the margin is one setting (`flow/backend_settings.tcl`).
+- The 1.2 ECO layout's setup at SS is +73.2 ps, 24 ps under release 1.1's +97.2 ps: its worst path,
+  the zeroizer's support-interval decrement, runs between two of the ECO's leaf clock buffers 42 ps
+  apart, and the ECO's new cells, placed again on the 1.2 frozen layout, give it a data path about
+  30 ps longer than in 1.1. The frozen layout's setup is unchanged (+131.1 ps against +131.4 ps).
+- The routed stage's floor on the final extraction's hold (11.5 ps, the worst disagreement measured
+  on release 1.1's layouts) is 0.3 ps under the 11.8 ps measured since on the 1.2 ECO layout (11.7 ps
+  on the 1.2 frozen one).
 - The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
   share that it aimed for, as above.
 - Three mutants survive the frozen bench, within the sign-off bars (`runs/mutants.rst`). The
@@ -194,12 +236,13 @@ design; then, on the ECO's patched sources, the model tests, `signoff run signof
 | `make fourstate-netlist` | four-state reset run on the routed netlist, with its bad case (`fourstate-netlist-case`) |
 | `make views` | hand-off views: LEF abstract with pins and an open keep-out, Liberty by corner, SPEF, netlist, stand-alone SDCs by mode and corner |
 | `make abstract-check` | the ECO abstract's pins and SRAM places against the frozen ones, with its bad case (`abstract-check-case`) |
-| `make hold-buffers` | the count of hold buffers that the routed layout no longer needs, by corner |
+| `make hold-buffers` | the count of hold buffers that the routed layout no longer needs at FF: every counted buffer removed at once and every endpoint timed again, and the bad case, a needed buffer forced onto the list, which must be rejected |
+| `make hold-cause` | after a sign-off run: each endpoint's worst hold path at FF with sign-off's wires and with each stage's, and the tables of where the hold buffers came from (`scripts/hold_stages.py`) |
 | `make clock-report` | the project's own clock-tree figures on the final layout, one corner a session |
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched sources, their synthesis, and the ECO on the frozen routed database to GDS, pictures and views |
 | `make eco-equiv`, `make eco-scan-shift` | equivalence of the ECO netlist with the patched RTL, and the scan shift on it |
-| `make eco-clock-report`, `make eco-hold-buffers` | the clock report and the hold-buffer count on the ECO's layout |
+| `make eco-clock-report`, `make eco-hold-buffers`, `make eco-hold-cause` | the clock report, the hold-buffer count and the hold tables on the ECO's layout |
 | `make eco-signoff` | `signoff run signoff/kgen_eco.toml` on the ECO layout (`ECO_SIGNOFF_FLAGS` passes flags) |
 | `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `eco-equiv`, `eco-scan-shift`, `eco-clock-report` and `eco-hold-buffers`, `abstract-check`, the four-state run on its routed netlist and the layout targets on its DEF |
 
