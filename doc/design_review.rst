@@ -346,7 +346,8 @@ patch adds, and "the ECO stage" the layout ECO on the frozen database.
        from that measurement; the clock-tree and global-route stages, and the ECO's global-route
        stage, repair setup only. The constraints are read again after extraction, so that input
        port budgets take sign-off's reference registers. The routed stages fail without the option
-       that stops padding, and when the final extraction reads under 11.5 ps of hold. The ECO's
+       that stops padding, and when the final extraction reads under 11.8 ps of hold (the worst
+       disagreement measured on the 1.1 and 1.2 layouts). The ECO's
        routed stage also removes the frozen hold buffers that its change left unneeded, by J2's
        count, and repairs again any end that this takes below the margin. The record was corrected
        and its limits stated; the margin is re-measured on the 1.2 layouts. Scan order across

@@ -333,9 +333,10 @@ set cts_setup_margin 10
 # behind the product slices' clock gates whose clock it reads 9 to 13 ps early.
 set hold_margin 12
 # The routed layout's hold at the fast corner, on the final extraction, may fall a little under the
-# margin where rerouting shortened a repaired path, but not under the worst optimism measured: below
-# it sign-off may read a miss, and the stage fails.
-set hold_floor 11.5
+# margin where rerouting shortened a repaired path, but not under the worst optimism measured (11.5 ps
+# on release 1.1's layouts, 11.7 and 11.8 ps on release 1.2's, runs/hold-recovery-1.2.rst): below it
+# sign-off may read a miss, and the stage fails.
+set hold_floor 11.8
 
 # Routing
 # A reserve on M4 and above overflowed the north strip over band 2, where the wires that leave

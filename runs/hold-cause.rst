@@ -192,7 +192,8 @@ Release 1.2 therefore repairs hold once, on the routed database's extraction, on
 miss the margin, with a 12 ps margin that covers the worst optimism measured here (11.5 ps, with
 0.5 ps to spare, on one design's two layouts), and reads the constraints again after extraction so
 that the input port budgets take sign-off's reference registers. The routed stage fails if its final
-extraction reads less than 11.5 ps. The clock-tree and global-route stages repair setup only; so
+extraction reads less than 11.5 ps (raised to 11.8 ps once the 1.2 layouts were measured,
+``runs/hold-recovery-1.2.rst``). The clock-tree and global-route stages repair setup only; so
 does the ECO's global-route stage, and the ECO's routed stage repairs hold by the same rule. The
 margin is re-measured on the 1.2 layouts (``make hold-cause``) and checked by sign-off at every corner
 and in both modes; TT and SS are covered here only by what these layouts show (every endpoint's hold

@@ -94,6 +94,12 @@ worst path, ``u_product_slice_0.chain_out_data[4]`` to ``u_product_slice_1.chain
 functional hop between two product slices whose gated clock trees sign-off reads 55.6 ps apart at
 FF (launch 197.2 ps, capture 252.8 ps); the flow's extraction reads the capture 10 ps earlier.
 
+The routed stages' floor, the least hold that the final extraction may read, was 11.5 ps in the flow
+that made these layouts and is now 11.8 ps, the worst measured. Rebuilt with it from the clock-tree
+stage (``make hold-buffers eco-hold-buffers``), both layouts' DEF and netlist are byte-identical to
+those that runs record-1.2 and eco-record-1.2 judged (frozen 11.9 ps, ECO 12.1 ps on the final
+extraction).
+
 Release 1.1 and 1.2 side by side
 --------------------------------
 

@@ -163,9 +163,6 @@ sign-off draw alone (run record-1.2, no marker in 279 windows).
   the zeroizer's support-interval decrement, runs between two of the ECO's leaf clock buffers 42 ps
   apart, and the ECO's new cells, placed again on the 1.2 frozen layout, give it a data path about
   30 ps longer than in 1.1. The frozen layout's setup is unchanged (+131.1 ps against +131.4 ps).
-- The routed stage's floor on the final extraction's hold (11.5 ps, the worst disagreement measured
-  on release 1.1's layouts) is 0.3 ps under the 11.8 ps measured since on the 1.2 ECO layout (11.7 ps
-  on the 1.2 frozen one).
 - The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
   share that it aimed for, as above.
 - Three mutants survive the frozen bench, within the sign-off bars (`runs/mutants.rst`). The
