@@ -9,8 +9,9 @@ that the check cuts out for it and counts the windows that the draws judged toge
 ``scripts/drc_window_classes.py`` sorts them by the SRAMs of the ECO's DEF. The frozen 1.2 layout is
 judged by its sign-off draw alone (run record-1.2: no marker in 279 windows).
 
-In this session the sign-off draw and seeds 1 to 6 ran; seeds 14, 15, 21, 22, 27 and 28 have not
-judged this layout yet.
+The sign-off draw and seeds 1 to 6 ran; seeds 14, 15, 21, 22, 27 and 28 have not judged this layout
+yet. Seeds 14 and 15 were started with four jobs each and stopped by hand after about 80 of their
+279 windows, before the work landed; they gave no verdict and are not counted below.
 
 =============================  =======  ==============  =========================  ==============
 Draw                           Markers  Windows judged  Not judged by earlier      Stock markers
