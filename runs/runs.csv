@@ -39,4 +39,4 @@ eco-1.2-trial,9f8ddbb,eco,45.4,,12.1,1,0,,,"ECO on the 1.2 frozen layout (flow f
 eco-slack-1.2,9f8ddbb,signoff,73.2,0,1.7,,,,,"signoff --only slack,clocks,electrical,parasitics,frozen on the 1.2 ECO layout: slack 36 of 36 (setup +73.2 ps at SS, 24 ps under 1.1's, at the zeroizer's support-interval decrement; hold +1.7 ps at FF, flow extraction 12.1 ps), electrical, parasitics, frozen pass; abstract check 12/12 against release 1.1's ECO abstract"
 record-1.2,e293e02,signoff,131.1,0,1.8,0,0,107880,17326,"signoff run signoff/kgen.toml --record on the 1.2 frozen layout (flow of 9f8ddbb): SIGNOFF PASS, 28 checks; hold +1.8/7.5/18.4 ps at FF/TT/SS; 2238 hold buffers (6328 in 1.1), 60 unneeded at FF (2.7%); power 202.0 mW; DRC 0 in the 279 windows drawn; figures written to runs/signoff.csv"
 eco-record-1.2,e293e02,signoff,73.2,0,1.7,1,0,110962,17669,"make eco-signoff ECO_SIGNOFF_FLAGS=--record on the 1.2 ECO layout: SIGNOFF PASS, 29 checks; hold +1.7/8.1/19.1 ps at FF/TT/SS; setup 24 ps under 1.1's at the zeroizer's support-interval decrement; 2194 hold buffers (6366 in 1.1), 3 unneeded (0.1%); frozen check 3667 added, 585 removed, 179 resized, 77 moved; power 202.6 mW over the key; zeroize 2051 and 2052; mutants 30/30 and 20/20; coverage 100/99.0; the ECO's project checks passed"
-drc-eco-draws-1.2,795d8cc,drc,,,,,0,,,"drc draws on the 1.2 ECO layout: sign-off draw of eco-record-1.2 and seeds 1 to 6, no marker; 652 of 1394 windows judged (46.8%); 23.7% of the windows wholly over an SRAM, 59.0% of those without one; seeds 14, 15, 21, 22, 27, 28 not yet run"
+drc-eco-draws-1.2,776bbc2,drc,,,,,0,,,"drc draws on the 1.2 ECO layout: sign-off draw of eco-record-1.2 and seeds 1 to 6, 14, 15, 21, 22, 27, 28 (each --only drc --seed N, own folder), no marker; 818 of 1394 windows judged (58.7%); 40.2% of the windows wholly over an SRAM, 68.3% of those without one, 2 of the keep-out's 9"
