@@ -217,7 +217,7 @@ What software and the top see change is in the interface document (STATUS, Zeroi
   used to write START as soon as a candidate ended must now wait for ZEROIZED, or for
   ZEROIZE_CHECKED if it wants the read-back's verdict first.
 
-Release 1.2, recorded but not yet released, changes the layout flow alone, for area: hold is
+Release 1.2 (run release-1.2, commit 776bbc2) changes the layout flow alone, for area: hold is
 repaired once, on the routed database, and the ECO layout's 6,366 hold buffers of release 1.1 become
 2,194 (``runs/hold-cause.rst``, ``runs/hold-recovery-1.2.rst``). The RTL, the registers, the ports and every pin are release 1.1's,
 and the 1.2 ECO abstract passes the abstract check against release 1.1's (outline, pins, keep-out and
@@ -225,7 +225,7 @@ SRAM places), so a top floorplanned with the 1.1 abstract stays valid. What the 
 the views written again from the new routed databases: the netlist (other buffer instances and
 names), the SPEF, the GDS, and the Liberty models and stand-alone SDCs, whose clock arrivals and
 port timing move by a few picoseconds. Inside the block, hold at FF is +1.7 ps at sign-off (run
-eco-record-1.2; release 1.1: +10.1 ps) and setup at SS +73.2 ps (+97.2 ps). A top that times the
+release-1.2; release 1.1: +10.1 ps) and setup at SS +73.2 ps (+97.2 ps). A top that times the
 block flat, with its netlist and SPEF, therefore has about 2 ps of hold in hand inside the block at
 FF where it had 10; a top that takes the Liberty models should take the 1.2 models with the 1.2
 netlist.

@@ -40,3 +40,4 @@ eco-slack-1.2,9f8ddbb,signoff,73.2,0,1.7,,,,,"signoff --only slack,clocks,electr
 record-1.2,e293e02,signoff,131.1,0,1.8,0,0,107880,17326,"signoff run signoff/kgen.toml --record on the 1.2 frozen layout (flow of 9f8ddbb): SIGNOFF PASS, 28 checks; hold +1.8/7.5/18.4 ps at FF/TT/SS; 2238 hold buffers (6328 in 1.1), 60 unneeded at FF (2.7%); power 202.0 mW; DRC 0 in the 279 windows drawn; figures written to runs/signoff.csv"
 eco-record-1.2,e293e02,signoff,73.2,0,1.7,1,0,110962,17669,"make eco-signoff ECO_SIGNOFF_FLAGS=--record on the 1.2 ECO layout: SIGNOFF PASS, 29 checks; hold +1.7/8.1/19.1 ps at FF/TT/SS; setup 24 ps under 1.1's at the zeroizer's support-interval decrement; 2194 hold buffers (6366 in 1.1), 3 unneeded (0.1%); frozen check 3667 added, 585 removed, 179 resized, 77 moved; power 202.6 mW over the key; zeroize 2051 and 2052; mutants 30/30 and 20/20; coverage 100/99.0; the ECO's project checks passed"
 drc-eco-draws-1.2,776bbc2,drc,,,,,0,,,"drc draws on the 1.2 ECO layout: sign-off draw of eco-record-1.2 and seeds 1 to 6, 14, 15, 21, 22, 27, 28 (each --only drc --seed N, own folder), no marker; 818 of 1394 windows judged (58.7%); 40.2% of the windows wholly over an SRAM, 68.3% of those without one, 2 of the keep-out's 9"
+release-1.2,776bbc2,signoff,73.2,0,1.7,,0,110962,17669,"ECO layout figures in the columns; make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=9 on a clean clone with an empty home, 2 h 59 min: SIGNOFF PASS kgen (29 checks) and kgen_eco (30 checks), record 20/20 and 23/23, lock compared; figures equal to record-1.2 and eco-record-1.2 (frozen setup +131.1 ps, hold +1.8 ps; ECO setup +73.2 ps, hold +1.7 ps); DEF and netlist of both layouts byte-identical to the record runs'; project checks passed on both layouts (hold buffers 60 of 2238 and 3 of 2194 unneeded, abstract 12/12, scan 1471-1472 and 1484-1485, layout targets 51/51); a first start without the locked copies beside the clone (lock n/a) was stopped by hand during the ECO sign-off"

@@ -10,13 +10,15 @@ every core reset, also while the reset is held, a zeroizer writes zero to all 20
 secrets within 2,100 cycles and reads them back before the next start. Control, status and the
 interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `kgen`, at 850 MHz.
 
-![Routed layout of release 1.1 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout.png)
+![Routed layout of release 1.2 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout_1.2.png)
 
-The picture is the routed layout of the ECO version of release 1.1 (run eco-1.1): three lane groups
-of six matrix tiles, each pair facing its lane channel, under the north-east keep-out (red), the
-support and polynomial SRAMs in the west strip with the zeroizer beside them, and the staging SRAM
-in the south-west corner. The frozen version, the same but for the zeroizer's cells, is
-`doc/images/kgen_layout.png` (run signoff-3), and its congestion map `doc/images/kgen_congestion.png`.
+The picture is the routed layout of the ECO version of release 1.2 (run eco-record-1.2, whose DEF
+run release-1.2 rebuilt byte for byte): three lane groups of six matrix tiles, each pair facing its
+lane channel, under the north-east keep-out (red), the support and polynomial SRAMs in the west strip
+with the zeroizer beside them, and the staging SRAM in the south-west corner. Release 1.1's ECO
+layout is `doc/images/kgen_eco_layout.png` (run eco-1.1); the frozen version, the same but for the
+zeroizer's cells, is `doc/images/kgen_layout.png` (run signoff-3), and its congestion map
+`doc/images/kgen_congestion.png`.
 
 ## Releases
 
@@ -24,27 +26,24 @@ in the south-west corner. The frozen version, the same but for the zeroizer's ce
 |---|---|---|---|
 | 1.0 | 7c4230c | release-1 | frozen design and the zeroization ECO; a held core reset and a stalled bad frame delay the sweep (design review E1 and E5) |
 | 1.1 | 2b1b797 | release-1.1 | the ECO's sweep runs while a core reset is held and starts at a bad beat; frozen design unchanged |
+| 1.2 | 776bbc2 | release-1.2 | hold repaired once on the routed database: 4,090 and 4,172 fewer hold buffers in the frozen and ECO layouts; RTL, ECO patches, bench, limits, ports and pins of 1.1 |
 
-Release 1.0 stays buildable from its own commit. Each release is `make signoff
+Releases 1.0 and 1.1 stay buildable from their own commits. Each release is `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of its commit, which builds both versions to GDS and
 hand-off views and gives SIGNOFF PASS with `--release` for both sign-off configurations: `kgen`, the
 frozen design, and `kgen_eco`, the frozen routed database with the zeroization ECO. The ECO version
 is the one to integrate; the frozen one is kept as the ECO's reference.
 
-Release 1.1 is the current release, and its ECO version is the one to integrate. Run release-1.1,
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 2b1b797 with an empty home, gave
+Release 1.2 is the current release, and its ECO version is the one to integrate. Run release-1.2,
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 776bbc2 with an empty home, gave
 SIGNOFF PASS for `kgen` (29 checks) and `kgen_eco` (30 checks), with the figures recorded by runs
-signoff-4 and eco-record-1.1, and the project's checks passed on both layouts
-(`runs/release-1.1.rst`). Its ECO layout is byte-identical to that of run eco-1.1.
-
-Release 1.2 is in preparation: it recovers the area of the hold buffers, with the RTL, the ECO
-patches, the bench and every limit of release 1.1. The layout flow now repairs hold once, on the
+record-1.2 and eco-record-1.2, and the project's checks passed on both layouts
+(`runs/release-1.2.rst`). Its layouts are byte-identical (DEF and netlist) to those of the two
+record runs. Release 1.2 changes the layout flow alone, for area: hold is repaired once, on the
 routed database's extraction, and only at the ends under its margin (`runs/hold-cause.rst`, design
-review J1 and J2; `runs/hold-recovery-1.2.rst`). Both layouts were rebuilt with it and recorded
-(runs record-1.2 and eco-record-1.2, SIGNOFF PASS for both), and the project's checks pass on both,
-but the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone, has not been made yet:
-release 1.1 stays the current release and the version to integrate. What 1.2 gives against 1.1, from
-those runs:
+review J1 and J2; `runs/hold-recovery-1.2.rst`); the RTL, the ECO patches, the bench and every limit
+are release 1.1's, and the 1.2 ECO abstract passes the abstract check against release 1.1's. What
+1.2 gives against 1.1:
 
 | Figure (sign-off, TT power) | Frozen 1.1 | Frozen 1.2 | ECO 1.1 | ECO 1.2 |
 |---|---|---|---|---|
@@ -57,27 +56,27 @@ those runs:
 | Hold at FF / TT / SS | +12.8 / 22.2 / 33.8 ps | +1.8 / 7.5 / 18.4 ps | +10.1 / 17.1 / 22.7 ps | +1.7 / 8.1 / 19.1 ps |
 
 The 1.1 columns are run release-1.1's (commit 2b1b797; the count at 12 ps run on its folders), the
-1.2 columns runs record-1.2 and eco-record-1.2 (made on commit e293e02, whose layout flow is commit
-9f8ddbb's; their figures were committed in a3d12b9 and eece7a2). Nearly all of the power is in the SRAMs, so the recovery is in area and cells;
-setup and hold are discussed under "Known and left as it is".
+1.2 columns run release-1.2's (commit 776bbc2), equal to those of runs record-1.2 and eco-record-1.2.
+Nearly all of the power is in the SRAMs, so the recovery is in area and cells; setup and hold are
+discussed under "Known and left as it is".
 
 ## Targets and results
 
-Both columns come from the sign-off command in run release-1.1, a clean build of commit 2b1b797,
-unless a row names another source. The frozen figures equal those of run release-1 (commit
-7c4230c), whose frozen layout is the same byte for byte. The level is flat, so there is no
-hierarchy to time across, and no partition views or flat top-level timing are made.
+Both columns come from the sign-off command in run release-1.2, a clean build of commit 776bbc2,
+unless a row names another source; run release-1.1's are in `runs/release-1.1.rst`. The level is
+flat, so there is no hierarchy to time across, and no partition views or flat top-level timing are
+made.
 
-| Target (the specification's) | Limit | Frozen (`kgen`, release-1.1) | ECO 1.1 (`kgen_eco`, release-1.1) |
+| Target (the specification's) | Limit | Frozen 1.2 (`kgen`, release-1.2) | ECO 1.2 (`kgen_eco`, release-1.2) |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.4 ps | +97.2 ps |
+| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.1 ps | +73.2 ps |
 | Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
-| Hold at FF, both modes | slack >= 0 | +12.8 ps | +10.1 ps |
-| Clock-pin slew at TT | 60 ps | 38.2 ps | 38.5 ps |
-| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.3 ps | 17.2 ps |
+| Hold, both modes | slack >= 0 | +1.8 ps at FF, +7.5 at TT, +18.4 at SS | +1.7 ps at FF, +8.1 at TT, +19.1 at SS |
+| Clock-pin slew at TT | 60 ps | 38.0 ps | 39.0 ps |
+| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.1 ps | 17.4 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.71%, at the polynomial SRAM | 1.78% (12.4 mV) |
-| DRC | no class beyond a stock block's | 0 in the 279 windows drawn; 0 in 754 windows over 13 draws (run drc-draws) | 0 in the 279 windows drawn; 0 in 820 windows over 13 draws (run drc-eco-draws) |
+| Static IR drop | 3% per rail | 1.77% (12.4 mV) at the polynomial SRAM | 1.78% (12.4 mV) |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn | 0 in the 279 windows drawn; 0 in 818 windows over 13 draws (run drc-eco-draws-1.2) |
 | Routing, opens and shorts | no marker | 0 | 0 |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
@@ -85,13 +84,13 @@ hierarchy to time across, and no partition views or flat top-level timing are ma
 | Product batch | 256 cycles | 256 | 256 |
 | Zeroization, abandonment edge to every address zero | 2,100 cycles | none (not in the frozen design) | 2,051 on the workload run, 2,052 at worst over all runs |
 | Lanes | 2 to 6, dividing six | 3 | 3 |
-| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 111,971 placed without fill and taps | 94,160 synthesized, 115,153 placed |
+| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 107,880 placed without fill and taps | 94,160 synthesized, 110,962 placed |
 | Utilization at the floorplan | 53% | 53.0% (floorplan check) | outline and macros kept |
 | Outline, fixed at RTL freeze | at most 134,076 um2 | 401.112 x 334.26 um = 134,075.7 um2 | 134,075.7 um2 |
-| SLVT share | at most 25% of cells | 1 cell (layout check) | 13 cells (layout check) |
+| SLVT share | at most 25% of cells | 1 cell (layout check) | 10 cells (layout check) |
 | Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | kept (layout check) | kept (layout check, abstract check) |
 | Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch (scan shift on the final netlist) | 1,484 to 1,485 flops (scan shift on the final netlist) |
-| Power (workload over the key, TT) | none | 202.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.7 mW, 166.1 mW in the SRAMs |
+| Power (workload over the key, TT) | none | 202.0 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.6 mW, 166.1 mW in the SRAMs |
 | Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs | 96 of 96 runs |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.0% |
 | Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 100% and 100% caught |
@@ -101,8 +100,8 @@ figures rest on the specification's macro currents, so those figures are estimat
 power is counted over the key alone (from `key_start_ns` to `key_end_ns`, which its bench prints),
 as the frozen workload run is, since the zeroization cases that its bench runs afterwards have far
 less activity. Short excerpts of each configuration's report and its worst path in each mode and
-corner are in `runs/release-1.1/`, and the recorded figures in `runs/signoff.csv` (written by runs
-signoff-4 and eco-record-1.1; the release compared its figures with them). The static drop is inside
+corner are in `runs/release-1.2/`, and the recorded figures in `runs/signoff.csv` (written by runs
+record-1.2 and eco-record-1.2; the release compared its figures with them). The static drop is inside
 the specification's 3% but over the 1.5% that the specification set aside for the block at the
 polynomial SRAM, which leaves the top 1.2% there (specification, Power grid).
 
@@ -127,8 +126,9 @@ layout, bench and figures before and after are in `runs/eco-1.1.rst` and `runs/e
 
 For the top owner, the ECO adds three STATUS bits (5 ZEROIZED, 6 ZEROIZE_ERROR, 7
 ZEROIZE_CHECKED), refuses START with SLVERR until the sweep of the last candidate has ended, and
-keeps every port, pin and the keep-out. `doc/integration.rst` gives both versions' views and what
-changes between releases 1.0 and 1.1 at the ports and registers.
+keeps every port, pin and the keep-out. `doc/integration.rst` gives both versions' views, what
+changes between releases 1.0 and 1.1 at the ports and registers, and what the top sees change in
+release 1.2 (ports and pins unchanged; new netlist, parasitics and timing views).
 
 ### DRC sampling
 
@@ -138,21 +138,32 @@ judged 754 windows together, 54.1% of the die (`runs/drc-draws.rst`, counted by
 `scripts/drc_windows.py`); the draws overlap heavily and favour logic
 (`scripts/drc_window_classes.py`). On the release 1.1 ECO layout, the sign-off draw of run eco-record-1.1
 and the same twelve seeds found no marker and judged 820 windows, 58.8% of the die
-(`runs/drc-eco-draws.rst`). On the 1.2 ECO layout, not yet released, the sign-off draw of run
-eco-record-1.2 and seeds 1 to 6 found no marker in 652 windows (46.8%); seeds 14, 15, 21, 22, 27 and
-28 have still to run on it (`runs/drc-eco-draws-1.2.rst`). The 1.2 frozen layout is judged by its
-sign-off draw alone (run record-1.2, no marker in 279 windows).
+(`runs/drc-eco-draws.rst`). On the release 1.2 ECO layout, the sign-off draw of run eco-record-1.2
+and the same twelve seeds, each `signoff run signoff/kgen_eco.toml --only drc --seed N` in a folder
+of its own, found no marker and judged 818 windows, 58.7% of the die (`runs/drc-eco-draws-1.2.rst`).
+The 1.2 frozen layout is judged by its sign-off draw alone (runs record-1.2 and release-1.2, no
+marker in 279 windows).
 
 ### Known and left as it is
 
-- The cell count, about 92,000 synthesized and 112,000 placed, is nearly twice the requirements'
+- The cell count, about 92,000 synthesized and 108,000 to 111,000 placed, is nearly twice the requirements'
   estimate of 48,000, for the reasons in the specification (Size); the size limit holds.
-- Release 1.1's layouts, the released ones, carry hold buffers that they do not need: 3,575 of the
-  ECO layout's 6,366 and 3,481 of the frozen layout's 6,328 at FF and a 12 ps margin, by the count
-  of `make hold-buffers` (every counted buffer removed at once, run hold-cause-1.1). The 1.2 layouts
-  leave 3 of 2,194 (ECO) and 60 of 2,238 (frozen) unneeded (runs record-1.2 and eco-record-1.2),
-  but are not released yet. The recovery is in area and cells (2% of cell area); power at TT moves
-  by 0.1 mW of 202 mW, nearly all of it in the SRAMs.
+- Hold buffers: the 1.2 layouts leave 60 of the frozen layout's 2,238 and 3 of the ECO layout's
+  2,194 unneeded at FF and a 12 ps margin, by the count of `make hold-buffers` (every counted buffer
+  removed at once and every end timed again; run release-1.2), against 3,481 of 6,328 and 3,575 of
+  6,366 in release 1.1. The recovery is in area and cells (2% of cell area); power at TT moves by
+  0.1 mW of 202 mW, nearly all of it in the SRAMs. Of the buffers that remain needed, about 85% sit
+  on shift paths (1,883 of the frozen routed stage's 2,202 at scan inputs, `runs/hold-recovery-1.2.rst`);
+  in release 1.1, 4,290 of the 6,328 lay on shift hops between registers behind different clock
+  gates (run hold-cause-1.1, `runs/hold-cause.rst`). A scan order kept within each clock-gate domain
+  and a closer balance of the gated trees would likely need fewer; neither was tried, and the 1.2
+  buffers were not sorted by hop. The setup repair's own hold guard still inserts a few buffers
+  before routing (15 and 21 in the frozen clock-tree and global-route stages, 43 in the ECO's
+  global-route stage, 26 of which its routed stage removed).
+- The frozen routed stage's control-clock balancing prints the two clocks' mean arrivals 33 to 48 ps
+  apart while it reports a worst gap of 3.8 ps (as in release 1.1); the cause was not found. On the
+  final layout the clock report puts the control clock's mean 13 ps after the core clock's at SS,
+  and the sign-off command's clocks check passes.
 - On the 1.2 layouts hold at FF is +1.8 ps (frozen) and +1.7 ps (ECO) at sign-off, against 12.8 and
   10.1 ps in release 1.1: the flow's 12 ps margin covers only its extraction's measured disagreement
   with sign-off's (at worst 11.8 ps, at registers behind the product slices' clock gates, of a cause
@@ -172,8 +183,9 @@ sign-off draw alone (run record-1.2, no marker in 279 windows).
   `runs/eco-bench-1.1.rst`).
 - Four branch arms of the ECO (the restart's handling of random power-up pointers) are not reached
   by the bench (99.0% of branches).
-- 46% of the frozen die is not judged by DRC, and 41% of the release 1.1 ECO layout's (60% of the
-  windows wholly over an SRAM there), as above.
+- 41% of the release 1.2 ECO layout (576 windows, 192 of them wholly over an SRAM, seven of the
+  keep-out's nine) is not judged by DRC, and of the 1.2 frozen layout all but its sign-off draw's 279
+  windows, as above.
 - The rtl check proves all but one of the frozen netlist's 75,916 compare points equal to the RTL;
   that one (`u_evaluator.support_address[1]`) rests on 20,000 random cycles. The ECO netlist is
   proved equal to the patched RTL in full.
@@ -249,7 +261,7 @@ output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
 The sign-off command (`signoff`, read `signoff help`) is the project's sign-off: only its SIGNOFF
 PASS counts. Items not yet met stand in `signoff/pending`, which is empty. `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_CORES=10` from a clean checkout takes three to three and a half hours
-(runs release-1 and release-1.1), most of it in the two sign-off runs' gate-level simulations and sampled DRC. A release
+(runs release-1, release-1.1 and release-1.2), most of it in the two sign-off runs' gate-level simulations and sampled DRC. A release
 compares its figures with `runs/signoff.csv`: after a change that moves them, record them first in a
 run of their own (`SIGNOFF_FLAGS=--record`, or `ECO_SIGNOFF_FLAGS=--record` with `make
 eco-signoff`), commit the file, then release.
