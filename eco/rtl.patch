@@ -608,7 +608,7 @@ diff -ruN a/rtl/kgen_regs.sv b/rtl/kgen_regs.sv
  );
  
    // word offsets
-@@ -104,7 +107,7 @@
+@@ -119,7 +122,7 @@
    assign write_low_byte = write && (data_held ? held_strobe : s_axil_wstrb[0]);
  
    assign start_asked = write_low_byte && write_index == CTRL && write_data[0];
@@ -617,7 +617,7 @@ diff -ruN a/rtl/kgen_regs.sv b/rtl/kgen_regs.sv
    assign start_accepted = start_asked && !start_refused;
    assign write_error = write_index > CONFIG || (start_asked && start_refused);
  
-@@ -185,7 +188,8 @@
+@@ -200,7 +203,8 @@
  
    always_comb begin
      case (read_index)
@@ -653,7 +653,7 @@ diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
  
    always_ff @(posedge clock) begin
      if (reset) begin
-@@ -223,7 +230,6 @@
+@@ -225,7 +232,6 @@
    end
  
    // phases
@@ -661,7 +661,7 @@ diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
    logic [2:0] end_event;
  
    always_ff @(posedge clock) begin
-@@ -311,6 +317,10 @@
+@@ -313,6 +319,10 @@
        command_read <= 6'b111000;
        command_capture <= 1'b0;
        command_eliminate <= 1'b0;
@@ -672,7 +672,7 @@ diff -ruN a/rtl/kgen_sequencer.sv b/rtl/kgen_sequencer.sv
      end else begin
        command_read <= 6'b000000;
        command_capture <= 1'b0;
-@@ -323,6 +333,8 @@
+@@ -325,6 +335,8 @@
        command_address <= pass_index[7:0];
      end else if (phase == ELIMINATE) begin
        command_address <= lane_step[8:1];
@@ -815,7 +815,7 @@ diff -ruN a/rtl/kgen_sweep_interval.sv b/rtl/kgen_sweep_interval.sv
 diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 --- a/rtl/kgen_zeroizer.sv
 +++ b/rtl/kgen_zeroizer.sv
-@@ -0,0 +1,271 @@
+@@ -0,0 +1,275 @@
 +// Memory zeroizer.
 +// After every candidate and at every core reset we write zeros to every address of the support,
 +// polynomial and matrix SRAMs (SWEEP), then read every address back and OR each bit into a sticky error
@@ -982,7 +982,9 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +  logic [LANES-1:0] column_lane;
 +  logic             full_column;
 +
-+  // word_done says that no word is in flight or that the word in flight is the column's last
++  // word_done says that no word is in flight or that the word in flight is the column's last. A restart
++  // keeps these registers, which a power-up can leave with word_done low on word 11, so word 11 sets it
++  // again.
 +  logic word_done;
 +
 +  assign column_pick = sweeping && !restart && !stream_wait && word_done;
@@ -1030,6 +1032,8 @@ diff -ruN a/rtl/kgen_zeroizer.sv b/rtl/kgen_zeroizer.sv
 +    end else if (sweep_word != LAST_WORD) begin
 +      sweep_word <= sweep_word + 4'd1;
 +      word_done <= sweep_word == LAST_WORD - 4'd1;
++    end else begin
++      word_done <= 1'b1;
 +    end
 +    if (fresh || restart) begin
 +      lane_clear <= '0;

@@ -49,8 +49,8 @@ module kgen_loader (
 
   assign beat = stream_valid && ready_seen;
 
-  // low right after a polynomial beat and after the beat with tlast
-  assign s_axis_tready = loading && !gap && !(beat && (stream_last || poly_phase));
+  // low in reset, right after a polynomial beat and after the beat with tlast
+  assign s_axis_tready = !reset && loading && !gap && !(beat && (stream_last || poly_phase));
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -74,8 +74,23 @@ module kgen_regs #(
   logic        address_taken;
   logic        data_taken;
 
-  assign s_axil_awready = !reset && !address_held && !s_axil_bvalid;
-  assign s_axil_wready = !reset && !data_held && !s_axil_bvalid;
+  // Responses and irq are registers masked in reset, so that none is taken in the reset's first cycle.
+  logic        write_valid;
+  logic [1:0]  write_response;
+  logic        read_valid;
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+  logic        interrupt;
+
+  assign s_axil_bvalid = write_valid && !reset;
+  assign s_axil_bresp = reset ? OKAY : write_response;
+  assign s_axil_rvalid = read_valid && !reset;
+  assign s_axil_rdata = reset ? 32'd0 : read_data;
+  assign s_axil_rresp = reset ? OKAY : read_response;
+  assign irq = interrupt && !reset;
+
+  assign s_axil_awready = !reset && !address_held && !write_valid;
+  assign s_axil_wready = !reset && !data_held && !write_valid;
   assign address_taken = s_axil_awvalid && s_axil_awready;
   assign data_taken = s_axil_wvalid && s_axil_wready;
 
@@ -112,8 +127,8 @@ module kgen_regs #(
     if (reset) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
-      s_axil_bresp <= OKAY;
+      write_valid <= 1'b0;
+      write_response <= OKAY;
     end else begin
       if (write) begin
         address_held <= 1'b0;
@@ -127,11 +142,11 @@ module kgen_regs #(
         end
       end
       if (write) begin
-        s_axil_bvalid <= 1'b1;
-        s_axil_bresp <= write_error ? SLVERR : OKAY;
+        write_valid <= 1'b1;
+        write_response <= write_error ? SLVERR : OKAY;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-        s_axil_bresp <= OKAY;
+        write_valid <= 1'b0;
+        write_response <= OKAY;
       end
     end
   end
@@ -163,14 +178,14 @@ module kgen_regs #(
       event_acknowledge <= 3'd0;
       irq_status <= 3'd0;
       irq_enable <= 3'd0;
-      irq <= 1'b0;
+      interrupt <= 1'b0;
     end else begin
       event_acknowledge <= event_request;
       irq_status <= (irq_status & ~event_cleared) | event_arrived;
       if (write_low_byte && write_index == IRQ_ENABLE) begin
         irq_enable <= write_data;
       end
-      irq <= |(irq_status & irq_enable);
+      interrupt <= |(irq_status & irq_enable);
     end
   end
 
@@ -179,7 +194,7 @@ module kgen_regs #(
   logic [5:0]  read_index;
   logic [31:0] read_value;
 
-  assign s_axil_arready = !reset && !s_axil_rvalid;
+  assign s_axil_arready = !reset && !read_valid;
   assign read_taken = s_axil_arvalid && s_axil_arready;
   assign read_index = s_axil_araddr[7:2];
 
@@ -199,17 +214,17 @@ module kgen_regs #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      s_axil_rvalid <= 1'b0;
-      s_axil_rdata <= 32'd0;
-      s_axil_rresp <= OKAY;
+      read_valid <= 1'b0;
+      read_data <= 32'd0;
+      read_response <= OKAY;
     end else if (read_taken) begin
-      s_axil_rvalid <= 1'b1;
-      s_axil_rdata <= read_value;
-      s_axil_rresp <= read_index > CONFIG ? SLVERR : OKAY;
+      read_valid <= 1'b1;
+      read_data <= read_value;
+      read_response <= read_index > CONFIG ? SLVERR : OKAY;
     end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
-      s_axil_rdata <= 32'd0;
-      s_axil_rresp <= OKAY;
+      read_valid <= 1'b0;
+      read_data <= 32'd0;
+      read_response <= OKAY;
     end
   end
 

@@ -128,6 +128,8 @@ module kgen_sequencer #(
   logic        batch_start;
   logic        pair_arrived;
   logic        product_counting;
+  logic [31:0] elim_count;
+  logic [31:0] product_count;
 
   assign pair_arrived = tail_valid && !tail_fill && tail_word == 4'd11 && tail_column[0];
   assign batch_start = phase == PRODUCT && (!batch_active || batch_address == 8'd255)
@@ -428,6 +430,8 @@ module kgen_sequencer #(
       fail_pivot <= 10'd0;
       elim_cycles <= 32'd0;
       product_cycles <= 32'd0;
+      elim_count <= 32'd0;
+      product_count <= 32'd0;
       product_counting <= 1'b0;
     end else begin
       if (start_take) begin
@@ -436,17 +440,25 @@ module kgen_sequencer #(
       if (phase == ELIMINATE && pass_end && rank_fail) begin
         fail_pivot <= pass_index;
       end
+
+      // The read registers take the count on the edge that ends their phase, and hold it through the next one.
       if (phase == FILL && fill_done) begin
-        elim_cycles <= 32'd0;
+        elim_count <= 32'd0;
       end else if (phase == ELIMINATE) begin
-        elim_cycles <= elim_cycles + 32'd1;
+        elim_count <= elim_count + 32'd1;
+      end
+      if (phase == ELIMINATE && pass_end && (rank_fail || pass_index == 10'(ROWS - 1))) begin
+        elim_cycles <= elim_count + 32'd1;
       end
       if (batch_start && batches_started == 11'd0) begin
-        product_cycles <= 32'd1;
+        product_count <= 32'd1;
         product_counting <= 1'b1;
       end else if (product_counting) begin
-        product_cycles <= product_cycles + 32'd1;
+        product_count <= product_count + 32'd1;
         product_counting <= !key_sent;
+        if (key_sent) begin
+          product_cycles <= product_count + 32'd1;
+        end
       end
     end
   end

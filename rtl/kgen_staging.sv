@@ -63,7 +63,7 @@ module kgen_staging (
   logic       read_now;
   logic       word_taken;
 
-  assign read_now = !write_now && stored != 7'd0 && !m_axis_tvalid && !read_request && !read_data_valid;
+  assign read_now = !write_now && stored != 7'd0 && !out_valid && !read_request && !read_data_valid;
   assign word_taken = read_data_valid;
 
   always_ff @(posedge clock) begin
@@ -108,18 +108,26 @@ module kgen_staging (
     end
   end
 
-  // Output stream. The pins are driven straight from registers. Every next value is prepared from registers, and
-  // tready only picks between holding the beat and taking the prepared one, to keep the 590 ps input budget.
-  // Words are counted rather than beats, so that no counter waits for tready.
+  // Output stream. The pins are driven from registers, masked in reset so that no beat leaves in the reset's first
+  // cycle. Every next value is prepared from registers, and tready only picks between holding the beat and taking
+  // the prepared one, to keep the 590 ps input budget. Words are counted rather than beats, so that no counter
+  // waits for tready.
   logic [255:0] out_word;
   logic [1:0]   out_beat;
   logic [1:0]   following_beat;
   logic [12:0]  key_word;
   logic         final_word;
+  logic         out_valid;
+  logic [63:0]  out_data;
+  logic         out_last;
   logic         handshake;
   logic         taken_valid;
   logic [63:0]  taken_data;
   logic         taken_last;
+
+  assign m_axis_tvalid = out_valid && !reset;
+  assign m_axis_tdata = reset ? 64'd0 : out_data;
+  assign m_axis_tlast = out_last && !reset;
 
   assign handshake = m_axis_tvalid && m_axis_tready;
   assign following_beat = out_beat + 2'd1;
@@ -135,19 +143,19 @@ module kgen_staging (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata <= 64'd0;
-      m_axis_tlast <= 1'b0;
+      out_valid <= 1'b0;
+      out_data <= 64'd0;
+      out_last <= 1'b0;
       out_beat <= 2'd0;
     end else if (word_taken) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tdata <= memory_read_data[63:0];
-      m_axis_tlast <= 1'b0;
+      out_valid <= 1'b1;
+      out_data <= memory_read_data[63:0];
+      out_last <= 1'b0;
       out_beat <= 2'd0;
     end else if (handshake) begin
-      m_axis_tvalid <= taken_valid;
-      m_axis_tdata <= taken_data;
-      m_axis_tlast <= taken_last;
+      out_valid <= taken_valid;
+      out_data <= taken_data;
+      out_last <= taken_last;
       out_beat <= following_beat;
     end
   end
@@ -165,7 +173,7 @@ module kgen_staging (
         key_word <= key_word + 13'd1;
         final_word <= key_word == LAST_WORD;
       end
-      key_sent <= handshake && m_axis_tlast;
+      key_sent <= handshake && out_last;
     end
   end
 
