@@ -61,6 +61,7 @@ module kgen_staging (
   logic [6:0] next_unreserved;
   logic       read_data_valid;
   logic       read_now;
+  logic       out_valid;
   logic       word_taken;
 
   assign read_now = !write_now && stored != 7'd0 && !out_valid && !read_request && !read_data_valid;
@@ -117,7 +118,6 @@ module kgen_staging (
   logic [1:0]   following_beat;
   logic [12:0]  key_word;
   logic         final_word;
-  logic         out_valid;
   logic [63:0]  out_data;
   logic         out_last;
   logic         handshake;
