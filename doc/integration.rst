@@ -228,7 +228,8 @@ port timing move by a few picoseconds. Inside the block, hold at FF is +1.7 ps a
 release-1.2; release 1.1: +10.1 ps) and setup at SS +73.2 ps (+97.2 ps). A top that times the
 block flat, with its netlist and SPEF, therefore has about 2 ps of hold in hand inside the block at
 FF where it had 10; a top that takes the Liberty models should take the 1.2 models with the 1.2
-netlist.
+netlist. The RTL change that the specification lists under RTL freeze came after release 1.2, so the
+1.2 views do not have it.
 
 Release 1.1 of the ECO changes the following against release 1.0. No port, register or bit is added
 or removed, and the abstract is the same.

@@ -49,7 +49,8 @@ Port                 Dir   Width  Clock  Description
 ``s_axil_rresp``     out   2      ctrl   read response (OKAY 2'b00, SLVERR 2'b10)
 ``s_axil_rvalid``    out   1      ctrl   read data valid
 ``s_axil_rready``    in    1      ctrl   read data ready
-``irq``              out   1      ctrl   interrupt, level, active high, from a register
+``irq``              out   1      ctrl   interrupt, level, active high, from a register masked in a
+                                         control reset
 ``scan_en``          in    1             scan enable, 0 in functional operation
 ``scan_in``          in    16            scan chain inputs
 ``scan_out``         out   16            scan chain outputs, tied to 0 until the chains are stitched
@@ -61,8 +62,9 @@ output stream, ``irq`` and scan on the south edge.
 
 Outputs are quiet when they carry nothing: ``m_axis_tdata`` and ``m_axis_tlast`` are 0 while
 ``m_axis_tvalid`` is 0, ``s_axil_rdata`` and ``s_axil_rresp`` are 0 while ``s_axil_rvalid`` is 0, and
-``s_axil_bresp`` is 0 while ``s_axil_bvalid`` is 0. The registers behind these outputs are reset, so
-this holds as soon as their domain has been reset, whatever the state at power-up.
+``s_axil_bresp`` is 0 while ``s_axil_bvalid`` is 0. These outputs are 0 while their domain is in
+reset and the registers behind them are reset, so this holds from the first cycle of their domain's
+reset on, whatever the state at power-up.
 
 Input frame
 ===========
@@ -191,8 +193,11 @@ STATUS returns BUSY = 1 with the previous result bit and ZEROIZED = 1, and CANDI
 counted it. At the end of a candidate the core sets the result bit one core cycle before it drops its
 acknowledge of the start, and BUSY falls with that acknowledge. One STATUS read can therefore return
 the result bit with BUSY still 1. The end event reaches IRQ_STATUS only after BUSY has fallen, so a
-host that waits for the event, or polls until BUSY = 0, reads a settled STATUS. There is no event for
-ZEROIZED or ZEROIZE_CHECKED, and the host polls STATUS for them.
+host that waits for the event, or polls until BUSY = 0, reads a settled STATUS. The event is set in
+IRQ_STATUS on the first control edge after the edge E that sets the result bit, or, while the control
+domain is in reset, on the first control edge after that domain leaves reset, and ``irq`` follows one
+control cycle later. There is no event for ZEROIZED or ZEROIZE_CHECKED, and the host polls STATUS for
+them.
 
 IRQ_STATUS (0x08) and IRQ_ENABLE (0x0C)
 ---------------------------------------
@@ -208,8 +213,8 @@ Bit   Name          Event
 Every candidate end sets exactly one IRQ_STATUS bit, once, unless a core reset drops the event before
 it is delivered. A write with ``wstrb[0]`` = 1 clears the IRQ_STATUS bits written as 1 (W1C).
 IRQ_ENABLE has the same layout and takes a write with ``wstrb[0]`` = 1. A write with ``wstrb[0]`` = 0
-answers OKAY and changes neither. ``irq`` is a register holding the OR of IRQ_STATUS AND IRQ_ENABLE,
-so it follows them one control cycle later.
+answers OKAY and changes neither. ``irq`` takes the OR of IRQ_STATUS AND IRQ_ENABLE through a
+register, so it follows them one control cycle later.
 
 Read-only registers
 -------------------
@@ -223,7 +228,11 @@ FAIL_PIVOT      9:0     pivot index p of the last rank failure, kept through lat
 ELIM_CYCLES     31:0    core cycles from the start of pass 0 to the end of the last pass run,
                         written when the elimination phase ends
 PRODUCT_CYCLES  31:0    core cycles from the first batch start to the acceptance of the last
-                        beat, written when the product phase ends, wrapping at 2^32
+                        beat, written when the product phase ends, wrapping at 2^32. The first
+                        batch starts 272 core cycles before the edge V on which
+                        ``m_axis_tvalid`` first rises for the key, so PRODUCT_CYCLES =
+                        T - V + 272, where T is the edge that takes the last beat (348,217 with
+                        ``m_axis_tready`` held high)
 CONFIG          3:0     LANES
 CONFIG          15:8    version, 8'h01
 ==============  ======  ======================================================================
@@ -231,7 +240,9 @@ CONFIG          15:8    version, 8'h01
 The counters keep their value until the next phase of their kind ends, so a retry leaves
 PRODUCT_CYCLES as it was and a format error leaves both. A core reset clears CANDIDATES, FAIL_PIVOT,
 ELIM_CYCLES and PRODUCT_CYCLES. A full-rank candidate gives ELIM_CYCLES = 768 x (3,072/LANES + 12),
-795,648 with three lanes, and a rank failure at pivot p gives (p + 1) x (3,072/LANES + 12).
+795,648 with three lanes, and a rank failure at pivot p gives (p + 1) x (3,072/LANES + 12). At a
+retry, FAIL_PIVOT and ELIM_CYCLES take their new values on edge E - 1, so a read on edge E returns
+them.
 
 A write to STATUS, CANDIDATES, FAIL_PIVOT, ELIM_CYCLES, PRODUCT_CYCLES or CONFIG answers OKAY and has
 no effect. A read or write of an unmapped offset (0x24 to 0xFC) answers SLVERR, reads 0 and has no
@@ -248,8 +259,10 @@ cycle with that value.
 The slave takes one write and one read at a time. ``awready`` and ``wready`` are low from the edge
 that completes a write until its response has been taken (``awready`` also while an address waits
 for its data, and ``wready`` while data waits for its address), and ``arready`` is low while
-``rvalid`` is high. ``bvalid`` and ``rvalid``, with their response and data, hold until ``bready``
-and ``rready``. A master must not rely on a ready being high before it asserts valid.
+``rvalid`` is high. Outside a control reset each ready is 1 at all other times, so a valid is taken
+in the cycle in which it is first presented. ``bvalid`` and ``rvalid``, with their response and data,
+hold until ``bready`` and ``rready``. A master must not rely on a ready being high before it asserts
+valid.
 
 Candidate flow
 ==============
@@ -274,7 +287,9 @@ Each reset pin is asserted low, may change at any time, and is synchronized in i
 minimum pulse is 16 ``core_clk`` cycles on ``core_rst_n`` and 8 ``ctrl_clk`` cycles on
 ``ctrl_rst_n``. The specification derives both. While a domain is in reset, no port behind it takes a
 transfer: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in a core reset, and every AXI4-Lite ready and
-valid output and ``irq`` are 0 in a control reset. A domain leaves reset two or three of its cycles
+valid output and ``irq`` are 0 in a control reset. A domain is in reset from the edge after the
+first of its edges that samples its pin low (edge R0 + 1 for the core, see Zeroization), so these
+outputs are 0 from the cycle that follows that edge. A domain leaves reset two or three of its cycles
 after its pin rises, so a transfer presented in the first cycle after the pin rises waits for the
 ready and is then taken as usual.
 
@@ -284,13 +299,14 @@ Core reset alone
 * The candidate in progress, if any, is abandoned with no event. A frame that was loading stops being
   taken, and a key that was streaming stops without ``tlast``. The DMA and the key store must restart
   their transfers after the next START.
-* STATUS reads CORE_RESET = 1 and every other bit 0 while the reset lasts, and START is refused with
-  SLVERR.
+* With R0 and R as in Zeroization, a STATUS read on edges R0 + 2 to R + 1 returns CORE_RESET = 1,
+  and from edge R0 + 4 every other bit 0. A read on R0 + 2 or R0 + 3 can still return the other bits
+  as they were, and a read on R + 2 or later returns CORE_RESET = 0. A START whose write completes on
+  edges R0 + 2 to R + 1 answers SLVERR.
 * A START accepted but not yet taken by the core is dropped, and BUSY reads 0.
 * Any event not yet delivered to IRQ_STATUS is dropped. IRQ_STATUS, IRQ_ENABLE and ``irq`` keep their
   values, and AXI4-Lite works throughout.
 * CANDIDATES, FAIL_PIVOT, ELIM_CYCLES and PRODUCT_CYCLES read 0 from the reset on.
-* CORE_RESET falls a few cycles after ``core_rst_n`` rises (the synchronizer and one register).
 * The core sweeps its memories while the reset is held, and after the release it finishes the
   sweep if one is pending and reads the memories back (Zeroization gives the edges). ZEROIZED reads
   0 and START is refused with SLVERR until the sweep has ended. A core reset that meets a sweep
@@ -307,9 +323,9 @@ Control reset alone
   and never twice. BUSY after the reset shows which. A START held through the read-back is such a
   START.
 * The zeroizer is in the core domain, so a sweep, a read-back or the drop of a bad frame goes on,
-  and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values. During a core reset, a control
-  reset makes the core write every address once more at the core's release, the pending ones first
-  (Zeroization).
+  and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED keep their values. When a core edge from R0 + 1
+  to R samples ``ctrl_rst_n`` low, the core writes every address once more at the core's release, the
+  pending ones first (Zeroization).
 * An event that happens while the control domain is in reset is held by the core and set in IRQ_STATUS
   after the reset ends. An event whose transfer from the core was under way when the reset came is set
   at most once after the reset.
@@ -323,10 +339,11 @@ When the two resets overlap, each domain does what it does alone, and the core r
 event still held for the control domain. The resets may be released in either order. If the control
 domain leaves reset first, STATUS reads CORE_RESET = 1 and START is refused until the core is out of
 reset. If the core leaves first, it sweeps and reads back its memories and then stays idle until a
-START. Because the control reset was seen during the core reset, the sweep after the core's release
-writes every address once more, the pending ones first. After both, every register reads its reset
-value, which is 0 everywhere except CONFIG, until the sweep sets STATUS.ZEROIZED (on edge R + 2,051,
-so a control domain held longer in reset can find ZEROIZED, and later ZEROIZE_CHECKED, already 1).
+START. Where a core edge from R0 + 1 to R samples ``ctrl_rst_n`` low, the sweep after the core's
+release writes every address once more, the pending ones first. After both, every register reads its
+reset value, which is 0 everywhere except CONFIG, until the sweep sets STATUS.ZEROIZED (on edge
+R + 2,051, so a control domain held longer in reset can find ZEROIZED, and later ZEROIZE_CHECKED,
+already 1).
 
 Requests that meet
 ==================
@@ -403,8 +420,8 @@ KEY_DONE           E, the edge that sets KEY_DONE, two edges       E          E 
                    after the edge that takes the key beat with
                    ``m_axis_tlast``
 RETRY at pivot p   E, the edge that sets RETRY, B + 67,666 +       E          E + 2,048
-                   1,036 (p + 1) after the edge B that takes the
-                   frame's last beat (three lanes)
+                   (3,072/LANES + 12)(p + 1) after the edge B
+                   that takes the frame's last beat
 FORMAT_ERROR       B, the edge that takes the first beat that      E = B + 3  B + 2,051
                    breaks the frame format
 core reset         R0, the first edge that samples ``core_rst_n``  R0 + 3     R0 + 2,052
@@ -416,7 +433,9 @@ A beat breaks the frame format when bits 63:36 are not zero, when it carries ``t
 if any; a core reset that meets a sweep or a read-back carries on the sweep that is pending, so it
 does not move the bound of the candidate before it; a control reset that overlaps it moves that
 bound by one cycle at most. The last column gives the latest edge for each end; for a core reset it
-is R0 + 2,051, and R0 + 2,052 where a control reset overlaps it.
+is R0 + 2,051, and R0 + 2,052 where a control reset overlaps it. A candidate whose end edge E is
+R0 + 2, the first edge on which the core reset acts, still starts its sweep on E, and the core reset
+carries that sweep on.
 
 After a key, a retry or a format error
 --------------------------------------
@@ -459,9 +478,9 @@ While it drops:
 Core reset
 ----------
 
-The core keeps sweeping while ``core_rst_n`` is held low; the core clock must run. STATUS reads
-CORE_RESET = 1 and ZEROIZED, ZEROIZE_ERROR and ZEROIZE_CHECKED 0 through the reset, and START answers
-SLVERR. Let R be the first edge that samples ``core_rst_n`` high again.
+The core keeps sweeping while ``core_rst_n`` is held low, and the core clock must run. Let R be the
+first edge that samples ``core_rst_n`` high again. STATUS during the reset is given in Resets (Core
+reset alone).
 
 ==================================  ==========================================================
 Case                                After the release
@@ -471,22 +490,23 @@ sweep still pending at R            the sweep goes on; ZEROIZED is set on the ed
                                     follows (2,050 cycles)
 sweep ended during the reset        no second sweep: the read-back starts and ZEROIZED is set
 (R >= R0 + 2,049 if the reset came  on edge R + 3; ZEROIZE_CHECKED on edge R + 2,053
-outside a sweep, R >= E + 2,047 if
+outside a sweep, R >= E + 2,046 if
 it came in the sweep after E)
-control reset asserted at any time  every address written once more, the pending ones first:
-during the core reset, and          ZEROIZED on edge R + 2,051 and ZEROIZE_CHECKED on edge
+a core edge from R0 + 1 to R        every address written once more, the pending ones first:
+samples ``ctrl_rst_n`` low, and     ZEROIZED on edge R + 2,051 and ZEROIZE_CHECKED on edge
 power-up with both pins low         R + 4,101
 ==================================  ==========================================================
+
+A release acts on its own edges, R + 2 and R + 3, even when the next core reset has already begun.
+
+The restart of the last row writes the addresses still pending first, in the order they would have
+had. It delays a pending address by one cycle at most, so the bound of every candidate holds, and it
+delays ZEROIZED to R + 2,051.
 
 ZEROIZE_ERROR stays 0 until the read-back after the release finds a nonzero bit. In each case a START
 answers SLVERR until ZEROIZED is 1, is held while the read-back runs, and is taken by the core on the
 edge after ZEROIZE_CHECKED is set: R + 2,054 where the sweep ended during the reset, R + 4,102 after
 a restart.
-
-A control reset that overlaps a core reset makes the core write every address once more after the
-release, beginning with those still pending, in the order they would have had. It delays a pending
-address by one cycle at most, so the bound of every candidate holds, and it delays ZEROIZED to
-R + 2,051.
 
 At power-up both pins must be low together, for at least their minimum pulses. The core then writes
 every address after the release and sets ZEROIZED on edge R + 2,051, whatever its flops held. A

@@ -424,18 +424,30 @@ with +111.6 ps of slack on ideal clocks and estimated wires.
 RTL freeze
 ----------
 
-The RTL is frozen at the three-lane netlist of commit 9abbede, the last change under ``rtl/``. Its
-synthesis at the slow corner (run syn2-lanes3) gives 91,571 cells and 14,071 um2 of cells, which
-with the SRAM outlines' 55,279 um2 sets the outline above. The whole sign-off run on the routed
-layout called for no RTL change: setup and hold, structure, crossings and the gate-level runs from
-random and all-ones starts passed on that netlist in run signoff-1.
+The RTL was frozen at the three-lane netlist of commit 9abbede. Its synthesis at the slow corner
+(run syn2-lanes3) gives 91,571 cells and 14,071 um2 of cells, which with the SRAM outlines'
+55,279 um2 sets the outline above. The whole sign-off run on the routed layout called for no RTL
+change: setup and hold, structure, crossings and the gate-level runs from random and all-ones starts
+passed on that netlist in run signoff-1.
 
 After the freeze, a change under ``rtl/`` needs a reason from a report, a review item or a failing
 test, named in its commit message and listed here. The zeroization change (review items Z1 and Z2)
 is the one change planned. It is made as an ECO on the routed database, with its RTL as a patch
-that the build applies to a copy, so the frozen RTL and scripts still rebuild the frozen layout.
+that the build applies to a copy, so the frozen RTL and scripts build the frozen layout without it.
 
-No change has been made under ``rtl/`` since the freeze.
+One change has been made under ``rtl/`` since the freeze, in commit 45dd569, and the ECO patch
+carries the same mends. Each answers a case that failed in testing at the ports.
+
+* ``s_axis_tready``, the output stream's valid, data and last, the AXI4-Lite responses and ``irq``
+  are masked by their domain's synchronized reset. Each of these ports could take a transfer in the
+  first cycle of a reset, because the registers behind it cleared only on the edge that ends that
+  cycle.
+* ELIM_CYCLES and PRODUCT_CYCLES count in registers of their own and take the count on the edge that
+  ends their phase. A read during the next phase of their kind returned a partial count.
+* In the zeroizer, word 11 of the column stream sets the word-done flag again. A power-up state with
+  that flag low on word 11 stopped the stream for a whole restart while ZEROIZED was still set.
+
+The layouts of release 1.2 were built before this change.
 
 Floorplan
 =========
@@ -895,9 +907,12 @@ R + 2 come from the bottom, still one a cycle, so the last pending address is wr
 with the reset held: every address is zero on edge R0 + 2,051 at the latest, for a reset of any
 length.
 
-With ``ctrl_seen`` the restart comes on edge R + 3, and cycle R + 2 writes nothing. The restart keeps
-the pending interval and its order, so every address is zero one edge later than without it, by
-R0 + 2,052, and it owes 2,048 writes from edge R + 3, so ZEROIZED is set on edge R + 2,051.
+When core edge X samples ``ctrl_rst_n`` low, the second synchronizer asserts its copy in cycle
+X + 1, and ``ctrl_seen`` takes that copy in the cycles from R0 + 2 to R + 1. ``ctrl_seen`` is
+therefore set when a core edge from R0 + 1 to R samples ``ctrl_rst_n`` low. With ``ctrl_seen`` the
+restart comes on edge R + 3, and cycle R + 2 writes nothing. The restart keeps the pending interval
+and its order, so every address is zero one edge later than without it, by R0 + 2,052, and it owes
+2,048 writes from edge R + 3, so ZEROIZED is set on edge R + 2,051.
 
 ===========================  ===============================================================
 Case                         Release and after
@@ -907,8 +922,9 @@ reset ends in mid-sweep      the sweep goes on from the bottom; ZEROIZED on the 
 reset ends after the sweep   HELD; CHECK starts on edge R + 3 with ZEROIZED set, no second
 has ended (R >= R0 + 2,049   sweep; ZEROIZE_CHECKED on edge R + 2,053
 for a fresh sweep)
-control reset seen during    a restart on edge R + 3; ZEROIZED on edge R + 2,051,
-the core reset, or power-up  ZEROIZE_CHECKED on edge R + 4,101
+a core edge from R0 + 1 to   a restart on edge R + 3; ZEROIZED on edge R + 2,051,
+R samples ``ctrl_rst_n``     ZEROIZE_CHECKED on edge R + 4,101
+low, or power-up
 ===========================  ===============================================================
 
 ZEROIZE_ERROR reads 0 from the reset until the read-back after it finds a nonzero bit. START is
