@@ -54,6 +54,26 @@ proc scan_cell_kind {inst} {
   return ""
 }
 
+# Inversions from a chain's output buffer on to its port. Repair can split an inverter pair across
+# the buffer, so the hop into the buffer alone may invert.
+proc inversions_to_port {net} {
+  set inverted 0
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [loads_of $net]
+    if {[llength $loads] != 1} {
+      error "scan: [$net getName] after a chain's output buffer has [llength $loads] loads and no port"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master -> type]} {
+      error "scan: [$inst getName] ($master) lies between a chain's output buffer and its port"
+    }
+    set inverted [expr {$inverted ^ ($type eq "INV")}]
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $inverted
+}
+
 # The pin that takes the scan path from a net: the next flop's SI, a lockup latch's D or the chain's
 # output buffer, also behind hold buffers and the inverter pairs of repair. Empty if the net carries
 # no scan path.
@@ -68,6 +88,9 @@ proc scan_next {net} {
       set pin [[$iterm getMTerm] getName]
       set kind [scan_cell_kind $inst]
       if {($kind eq "flop" && $pin eq "SI") || ($kind eq "lockup" && $pin eq "D") || $kind eq "end"} {
+        if {$kind eq "end"} {
+          set inverted [expr {$inverted ^ [inversions_to_port [[$inst findITerm Y] getNet]]}]
+        }
         if {$inverted} {
           error "scan: [$inst getName] takes the scan path through an odd number of inverters"
         }
