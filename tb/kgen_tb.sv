@@ -223,9 +223,11 @@ module kgen_tb;
     check(distant_pivot[0] < PASSES, "distant_row_pivot.hex is missing or out of range");
   endtask
 
-  // Rising edges taken with each reset pin low, counting the coming one.
-  // From the fifth on, the reset has passed its synchronizer and every
-  // register behind it.
+  // Rising edges taken with each reset pin low, counting the coming one. The
+  // synchronized reset is asserted from the second, so from the third on no
+  // port behind it may offer or take a transfer. From the fifth on, the reset
+  // has passed every register behind it.
+  localparam int RESET_ASSERTED = 3;
   localparam int RESET_SETTLED = 5;
   int core_reset_edges = 0;
   int ctrl_reset_edges = 0;
@@ -249,8 +251,8 @@ module kgen_tb;
     if (checks_on) begin
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (core_reset_edges >= RESET_SETTLED && s_axis_tready)
-        fail("s_axis_tready high while the core is in reset");
+      if (core_reset_edges >= RESET_ASSERTED && s_axis_tready)
+        fail($sformatf("s_axis_tready high while the core is in reset, before edge R0 + %0d", core_reset_edges - 1));
       if (in_forbidden && s_axis_tready)
         fail("s_axis_tready high while no frame is being loaded");
 
@@ -417,8 +419,8 @@ module kgen_tb;
         fail("m_axis output is unknown");
       if (!m_axis_tvalid && (m_axis_tdata != '0 || m_axis_tlast))
         fail("m_axis_tdata or m_axis_tlast not 0 while m_axis_tvalid is low");
-      if (core_reset_edges >= RESET_SETTLED && m_axis_tvalid)
-        fail("m_axis_tvalid high while the core is in reset");
+      if (core_reset_edges >= RESET_ASSERTED && m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high while the core is in reset, before edge R0 + %0d", core_reset_edges - 1));
       if (m_axis_tvalid && !out_held && out_count == 0)
         out_offered_cycle = core_cycle;
       if (m_axis_tvalid && (!out_expected || out_count >= KEY_BEATS))
@@ -510,9 +512,12 @@ module kgen_tb;
         fail("irq high where no event is due");
 
       if (ctrl_reset_edges > 0) begin
-        if (ctrl_reset_edges >= RESET_SETTLED
+        if (ctrl_reset_edges >= RESET_ASSERTED
             && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
-          fail("AXI4-Lite ready, valid or irq high while the control domain is in reset");
+          fail($sformatf("%s, before edge Q0 + %0d: awready %0b, wready %0b, arready %0b, bvalid %0b, rvalid %0b, irq %0b",
+                         "AXI4-Lite ready, valid or irq high while the control domain is in reset",
+                         2 * (ctrl_reset_edges - 1), s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                         s_axil_rvalid, irq));
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -903,11 +908,12 @@ module kgen_tb;
     expect_register(CANDIDATES, 32'h3, "during the full-rank candidate");
     expect_register(FAIL_PIVOT, 32'(pivot), "during the full-rank candidate");
 
-    // core reset in the middle of the key
+    // Core reset in the middle of the key. The pin falls once the first beat
+    // of a 256-bit word is taken, so that the word's last beats are still on
+    // offer when the synchronized reset is asserted.
     cut = 200 + $urandom_range(KEY_BEATS - 2000);
-    wait (out_count >= cut);
+    wait (out_count >= cut && out_count % 4 == 1);
     align_core();
-    repeat ($urandom_range(40)) @(posedge core_tick);
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
       begin
@@ -1038,14 +1044,22 @@ module kgen_tb;
 
   // Core reset with a one-beat frame offered through it and in the first
   // cycle after it. No candidate may take the beat until the next START,
-  // which then ends at once with a format error.
-  task automatic core_reset_with_beat_offered(input string when);
-    align_core();
+  // which then ends at once with a format error. The one-beat frame comes
+  // after the reset's first two edges, so that a load cut by the reset still
+  // has tready high, and the source's beat offered, until its synchronized
+  // reset is asserted.
+  task automatic offer_beat_in_reset();
+    repeat (2) @(posedge core_tick);
     s_axis_tvalid <= 1'b1;
     s_axis_tdata <= full_rank_frame[0];
     s_axis_tlast <= 1'b1;
+  endtask
+
+  task automatic core_reset_with_beat_offered(input string when);
+    align_core();
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
+      offer_beat_in_reset();
       begin
         repeat (RESET_SETTLED) @(posedge core_tick);
         in_forbidden = 1'b1;
@@ -1124,19 +1138,24 @@ module kgen_tb;
     clear_events(EVENT_FORMAT_ERROR);
   endtask
 
-  // Control reset with a write response and a read response outstanding,
-  // then accesses in the first cycle after the reset.
+  // Control reset with irq high and a write response and a read response
+  // outstanding, then accesses in the first cycle after the reset.
   task automatic ctrl_reset_during_transfers();
     logic [1:0] response;
     logic [31:0] candidates;
 
-    read_register(CANDIDATES, candidates);
+    // an enabled event raises irq
     write_register(IRQ_ENABLE, 32'h5);
+    start_candidate();
+    await_loading();
+    end_with_format_error();
+    await_irq(1'b1, "after FORMAT_ERROR with its event enabled");
+    read_register(CANDIDATES, candidates);
 
-    // write performed, response not taken
+    // write performed, response not taken, irq still high
     s_axil_awaddr <= IRQ_ENABLE;
     s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= 32'h2;
+    s_axil_wdata <= 32'h6;
     s_axil_wstrb <= 4'hF;
     s_axil_wvalid <= 1'b1;
     fork
