@@ -514,10 +514,10 @@ module kgen_tb;
       if (ctrl_reset_edges > 0) begin
         if (ctrl_reset_edges >= RESET_ASSERTED
             && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
-          fail($sformatf("%s, before edge Q0 + %0d: awready %0b, wready %0b, arready %0b, bvalid %0b, rvalid %0b, irq %0b",
+          fail($sformatf("%s, before edge Q0 + %0d: awready, wready, arready, bvalid, rvalid and irq %06b",
                          "AXI4-Lite ready, valid or irq high while the control domain is in reset",
-                         2 * (ctrl_reset_edges - 1), s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
-                         s_axil_rvalid, irq));
+                         2 * (ctrl_reset_edges - 1),
+                         {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq}));
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -679,6 +679,47 @@ module kgen_tb;
     if ((value & mask) != expected)
       fail($sformatf("%s reads 0x%08h %s, expected 0x%08h under mask 0x%08h",
                      register_name(address), value, when, expected, mask));
+  endtask
+
+  // Reads of a cycle counter through the next phase of its kind. Only the
+  // first wrong read of a phase is reported, so that one phase does not use
+  // up the run's errors.
+  task automatic expect_counter(input logic [7:0] counter, input logic [31:0] expected, input string when,
+                                inout bit reported);
+    logic [31:0] value;
+    read_register(counter, value);
+    if (value != expected && !reported) begin
+      reported = 1'b1;
+      fail($sformatf("%s reads %0d %s, expected %0d", register_name(counter), value, when, expected));
+    end
+  endtask
+
+  // Polls STATUS until BUSY falls, as await_register does, and reads a cycle
+  // counter beside each poll. The counter must keep the value it had before
+  // the candidate until the phase of its kind ends, and then read the new one.
+  task automatic await_end_holding(input logic [7:0] counter, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input int limit, input int stride, input string when);
+    logic [31:0] status;
+    logic [31:0] value;
+    bit ended = 1'b0;
+    bit reported = 1'b0;
+    longint deadline = ctrl_cycle + limit;
+    forever begin
+      read_register(counter, value);
+      if (value == new_value)
+        ended = 1'b1;
+      else if ((ended || value != old_value) && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s reads %0d %s, expected %0d until its phase ends and %0d from then on",
+                       register_name(counter), value, when, old_value, new_value));
+      end
+      read_register(STATUS, status);
+      if (!status[0] || ctrl_cycle >= deadline)
+        break;
+      repeat (stride) @(posedge ctrl_tick);
+    end
+    if (status[0])
+      fail($sformatf("STATUS reads 0x%08h %s, BUSY still set", status, when));
   endtask
 
   task automatic await_irq(input logic level, input string when);
@@ -855,7 +896,9 @@ module kgen_tb;
   task automatic rank_failure(input int kind, input int pivot, input int lanes, input int candidates,
                               input string what);
     longint fill;
+    logic [31:0] elim;
 
+    read_register(ELIM_CYCLES, elim);
     take_frame(kind);
     irq_quiet = 1'b1;
     start_candidate();
@@ -863,8 +906,9 @@ module kgen_tb;
     expect_register(STATUS, BUSY, $sformatf("while the candidate with %s runs", what));
     irq_quiet = 1'b0;
     irq_rise_cycle = 0;
-    await_register(STATUS, BUSY, 32'h0, FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
-                   $sformatf("at the end of the candidate with %s", what));
+    await_end_holding(ELIM_CYCLES, elim, 32'((pivot + 1) * pass_cycles(lanes)),
+                      FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
+                      $sformatf("while the candidate with %s runs", what));
     expect_register(STATUS, RETRY, $sformatf("after a rank failure on %s", what));
     await_irq(1'b1, "after RETRY with its event enabled");
     expect_register(IRQ_STATUS, EVENT_RETRY, $sformatf("after a rank failure on %s", what));
@@ -1002,6 +1046,9 @@ module kgen_tb;
     int lanes;
     int cut;
     logic [31:0] elim;
+    logic [31:0] product;
+    bit elim_reported = 1'b0;
+    bit product_reported = 1'b0;
 
     read_lanes(lanes);
     write_register(IRQ_ENABLE, 32'h7);
@@ -1023,11 +1070,13 @@ module kgen_tb;
     read_register(ELIM_CYCLES, elim);
     check(elim == PASSES * pass_cycles(lanes), $sformatf("ELIM_CYCLES reads %0d under back-pressure", elim));
     check_product_cycles("after a key under back-pressure");
+    read_register(PRODUCT_CYCLES, product);
     check(sink_long_done == 2, $sformatf("%0d long stalls taken, expected 2", sink_long_done));
     clear_events(EVENT_KEY_DONE);
 
     // The next candidate, with no reset between, eliminates another matrix
-    // and streams the start of its key.
+    // and streams the start of its key. Both counters keep the first key's
+    // values through its phases, read every 5,000 core cycles.
     take_shuffled_frame();
     shuffle_key_rows();
     expect_key();
@@ -1036,8 +1085,13 @@ module kgen_tb;
     expect_register(STATUS, BUSY, "during the candidate after a key");
     expect_register(CANDIDATES, 32'h2, "during the candidate after a key");
     cut = 48 + $urandom_range(2000);
-    wait (out_count >= cut);
+    while (out_count < cut) begin
+      expect_counter(ELIM_CYCLES, elim, "during the candidate after a key", elim_reported);
+      expect_counter(PRODUCT_CYCLES, product, "during the candidate after a key", product_reported);
+      repeat (2500) @(posedge ctrl_tick);
+    end
     expect_register(ELIM_CYCLES, 32'(PASSES * pass_cycles(lanes)), "in the product phase of the second key");
+    expect_counter(PRODUCT_CYCLES, product, "in the product phase of the second key", product_reported);
   endtask
 
   // resets
