@@ -85,7 +85,7 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(FLOW_DIR)/4_global_place.def --out $(CI_DIR)/early
 
 # The ECO's sources: the patched model's tests, then the lock, design and bench checks of the ECO's
-# configuration, and the four-state reset run on its RTL
+# configuration, the four-state reset run on its RTL and the power-up run from a deposited zeroizer state
 ECO_CONFIG := signoff/kgen_eco.toml
 
 ci-eco: eco-source
@@ -93,13 +93,15 @@ ci-eco: eco-source
 	signoff run $(ECO_CONFIG) -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/eco
 	$(MAKE) fourstate-rtl RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')" \
 	    FOURSTATE_FLAGS=+zeroize VERIFY_DIR=$(ECO_DIR)/verify
+	$(MAKE) eco-powerup
 
 ci: model-test ci-function ci-eco ci-layout
 
 # The whole build to GDS and views, the sign-off run, then the project's own checks: equivalence,
 # four-state reset runs (RTL, synthesized and routed netlists), scan shift on the final netlist, the
 # layout targets, the clock report and the count of unneeded hold buffers. The zeroization ECO
-# follows on the frozen database, with its own sign-off run and the same checks on its layout.
+# follows on the frozen database, with its own sign-off run and the same checks on its layout, and the
+# power-up run of its testbench from a deposited zeroizer state.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv; --release bars open items and
 # compares the figures with that record, so the two are never given together: record in a run of its
 # own (for the ECO, 'make eco-signoff ECO_SIGNOFF_FLAGS=--record'), commit the file, then release.
@@ -113,6 +115,7 @@ signoff: all
 	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) abstract-check
 	$(MAKE) fourstate-netlist FOURSTATE_NETLIST=$(ECO_BACKEND)/kgen.v FOURSTATE_FLAGS=+zeroize VERIFY_DIR=$(ECO_DIR)/verify
+	$(MAKE) eco-powerup
 	python3 scripts/check_floorplan.py --placed $(ECO_BACKEND)/kgen.def --floorplan $(FLOW_DIR)/1_floorplan.def \
 	    --settings flow/settings.tcl
 

@@ -27,6 +27,24 @@ $(ECO_SRC)/design.json:
 	    design["model"] = prefix + design["model"]; \
 	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)
 
+# Power-up of the ECO's testbench from a zeroizer state that its own runs never reach, since they do
+# not reach inside the block: SWEEP on word 11 with word_done low and more writes owed than the reset
+# lasts, deposited at time zero, with every other flop and memory of the block random. The restart
+# must still write every address, with ZEROIZED on edge R + 2,051, ZEROIZE_CHECKED on R + 4,101 and
+# ZEROIZE_ERROR 0.
+ECO_POWERUP_DIR := $(ECO_DIR)/verify/powerup
+
+.PHONY: eco-powerup
+
+eco-powerup: eco-source
+	@mkdir -p $(ECO_POWERUP_DIR)
+	$(SIMULATE) $(SIM_OPTIONS) -f tools/fourstate/kgen_powerup.f $(ECO_SRC)/tb/models/*.sv $$($(ECO_DESIGN_FILES)) \
+	    $(ECO_SRC)/tb/kgen_tb.sv +test=powerup +seed=1 > $(ECO_POWERUP_DIR)/simulation.log 2>&1 || \
+	    { tail -25 $(ECO_POWERUP_DIR)/simulation.log; exit 1; }
+	@tail -1 $(ECO_POWERUP_DIR)/simulation.log | grep -q "^BENCH PASS" || \
+	    { grep -m 20 "BENCH FAIL" $(ECO_POWERUP_DIR)/simulation.log; echo "eco-powerup: the power-up test failed" >&2; exit 1; }
+	@grep -E "^(power-up state|zeroization after|BENCH PASS)" $(ECO_POWERUP_DIR)/simulation.log
+
 # ECO database
 #
 # The patched RTL is synthesized as the frozen RTL is. The equivalence checker then lists the
