@@ -223,9 +223,11 @@ module kgen_tb;
     check(distant_pivot[0] < PASSES, "distant_row_pivot.hex is missing or out of range");
   endtask
 
-  // Rising edges taken with each reset pin low, counting the coming one.
-  // From the fifth on, the reset has passed its synchronizer and every
-  // register behind it.
+  // Rising edges taken with each reset pin low, counting the coming one. The
+  // synchronized reset is asserted from the second, so from the third on no
+  // port behind it may offer or take a transfer. From the fifth on, the reset
+  // has passed every register behind it.
+  localparam int RESET_ASSERTED = 3;
   localparam int RESET_SETTLED = 5;
   int core_reset_edges = 0;
   int ctrl_reset_edges = 0;
@@ -249,8 +251,8 @@ module kgen_tb;
     if (checks_on) begin
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (core_reset_edges >= RESET_SETTLED && s_axis_tready)
-        fail("s_axis_tready high while the core is in reset");
+      if (core_reset_edges >= RESET_ASSERTED && s_axis_tready)
+        fail($sformatf("s_axis_tready high while the core is in reset, before edge R0 + %0d", core_reset_edges - 1));
       if (in_forbidden && s_axis_tready)
         fail("s_axis_tready high while no frame is being loaded");
 
@@ -417,8 +419,8 @@ module kgen_tb;
         fail("m_axis output is unknown");
       if (!m_axis_tvalid && (m_axis_tdata != '0 || m_axis_tlast))
         fail("m_axis_tdata or m_axis_tlast not 0 while m_axis_tvalid is low");
-      if (core_reset_edges >= RESET_SETTLED && m_axis_tvalid)
-        fail("m_axis_tvalid high while the core is in reset");
+      if (core_reset_edges >= RESET_ASSERTED && m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high while the core is in reset, before edge R0 + %0d", core_reset_edges - 1));
       if (m_axis_tvalid && !out_held && out_count == 0)
         out_offered_cycle = core_cycle;
       if (m_axis_tvalid && (!out_expected || out_count >= KEY_BEATS))
@@ -510,9 +512,12 @@ module kgen_tb;
         fail("irq high where no event is due");
 
       if (ctrl_reset_edges > 0) begin
-        if (ctrl_reset_edges >= RESET_SETTLED
+        if (ctrl_reset_edges >= RESET_ASSERTED
             && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
-          fail("AXI4-Lite ready, valid or irq high while the control domain is in reset");
+          fail($sformatf("%s, before edge Q0 + %0d: awready, wready, arready, bvalid, rvalid and irq %06b",
+                         "AXI4-Lite ready, valid or irq high while the control domain is in reset",
+                         2 * (ctrl_reset_edges - 1),
+                         {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq}));
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -674,6 +679,47 @@ module kgen_tb;
     if ((value & mask) != expected)
       fail($sformatf("%s reads 0x%08h %s, expected 0x%08h under mask 0x%08h",
                      register_name(address), value, when, expected, mask));
+  endtask
+
+  // Reads of a cycle counter through the next phase of its kind. Only the
+  // first wrong read of a phase is reported, so that one phase does not use
+  // up the run's errors.
+  task automatic expect_counter(input logic [7:0] counter, input logic [31:0] expected, input string when,
+                                inout bit reported);
+    logic [31:0] value;
+    read_register(counter, value);
+    if (value != expected && !reported) begin
+      reported = 1'b1;
+      fail($sformatf("%s reads %0d %s, expected %0d", register_name(counter), value, when, expected));
+    end
+  endtask
+
+  // Polls STATUS until BUSY falls, as await_register does, and reads a cycle
+  // counter beside each poll. The counter must keep the value it had before
+  // the candidate until the phase of its kind ends, and then read the new one.
+  task automatic await_end_holding(input logic [7:0] counter, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input int limit, input int stride, input string when);
+    logic [31:0] status;
+    logic [31:0] value;
+    bit ended = 1'b0;
+    bit reported = 1'b0;
+    longint deadline = ctrl_cycle + limit;
+    forever begin
+      read_register(counter, value);
+      if (value == new_value)
+        ended = 1'b1;
+      else if ((ended || value != old_value) && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s reads %0d %s, expected %0d until its phase ends and %0d from then on",
+                       register_name(counter), value, when, old_value, new_value));
+      end
+      read_register(STATUS, status);
+      if (!status[0] || ctrl_cycle >= deadline)
+        break;
+      repeat (stride) @(posedge ctrl_tick);
+    end
+    if (status[0])
+      fail($sformatf("STATUS reads 0x%08h %s, BUSY still set", status, when));
   endtask
 
   task automatic await_irq(input logic level, input string when);
@@ -850,7 +896,9 @@ module kgen_tb;
   task automatic rank_failure(input int kind, input int pivot, input int lanes, input int candidates,
                               input string what);
     longint fill;
+    logic [31:0] elim;
 
+    read_register(ELIM_CYCLES, elim);
     take_frame(kind);
     irq_quiet = 1'b1;
     start_candidate();
@@ -858,8 +906,9 @@ module kgen_tb;
     expect_register(STATUS, BUSY, $sformatf("while the candidate with %s runs", what));
     irq_quiet = 1'b0;
     irq_rise_cycle = 0;
-    await_register(STATUS, BUSY, 32'h0, FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
-                   $sformatf("at the end of the candidate with %s", what));
+    await_end_holding(ELIM_CYCLES, elim, 32'((pivot + 1) * pass_cycles(lanes)),
+                      FILL_CYCLES + (pivot + 8) * pass_cycles(lanes), 256,
+                      $sformatf("while the candidate with %s runs", what));
     expect_register(STATUS, RETRY, $sformatf("after a rank failure on %s", what));
     await_irq(1'b1, "after RETRY with its event enabled");
     expect_register(IRQ_STATUS, EVENT_RETRY, $sformatf("after a rank failure on %s", what));
@@ -903,11 +952,12 @@ module kgen_tb;
     expect_register(CANDIDATES, 32'h3, "during the full-rank candidate");
     expect_register(FAIL_PIVOT, 32'(pivot), "during the full-rank candidate");
 
-    // core reset in the middle of the key
+    // Core reset in the middle of the key. The pin falls once the first beat
+    // of a 256-bit word is taken, so that the word's last beats are still on
+    // offer when the synchronized reset is asserted.
     cut = 200 + $urandom_range(KEY_BEATS - 2000);
-    wait (out_count >= cut);
+    wait (out_count >= cut && out_count % 4 == 1);
     align_core();
-    repeat ($urandom_range(40)) @(posedge core_tick);
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
       begin
@@ -996,6 +1046,9 @@ module kgen_tb;
     int lanes;
     int cut;
     logic [31:0] elim;
+    logic [31:0] product;
+    bit elim_reported = 1'b0;
+    bit product_reported = 1'b0;
 
     read_lanes(lanes);
     write_register(IRQ_ENABLE, 32'h7);
@@ -1017,11 +1070,13 @@ module kgen_tb;
     read_register(ELIM_CYCLES, elim);
     check(elim == PASSES * pass_cycles(lanes), $sformatf("ELIM_CYCLES reads %0d under back-pressure", elim));
     check_product_cycles("after a key under back-pressure");
+    read_register(PRODUCT_CYCLES, product);
     check(sink_long_done == 2, $sformatf("%0d long stalls taken, expected 2", sink_long_done));
     clear_events(EVENT_KEY_DONE);
 
     // The next candidate, with no reset between, eliminates another matrix
-    // and streams the start of its key.
+    // and streams the start of its key. Both counters keep the first key's
+    // values through its phases, read every 5,000 core cycles.
     take_shuffled_frame();
     shuffle_key_rows();
     expect_key();
@@ -1030,22 +1085,35 @@ module kgen_tb;
     expect_register(STATUS, BUSY, "during the candidate after a key");
     expect_register(CANDIDATES, 32'h2, "during the candidate after a key");
     cut = 48 + $urandom_range(2000);
-    wait (out_count >= cut);
+    while (out_count < cut) begin
+      expect_counter(ELIM_CYCLES, elim, "during the candidate after a key", elim_reported);
+      expect_counter(PRODUCT_CYCLES, product, "during the candidate after a key", product_reported);
+      repeat (2500) @(posedge ctrl_tick);
+    end
     expect_register(ELIM_CYCLES, 32'(PASSES * pass_cycles(lanes)), "in the product phase of the second key");
+    expect_counter(PRODUCT_CYCLES, product, "in the product phase of the second key", product_reported);
   endtask
 
   // resets
 
   // Core reset with a one-beat frame offered through it and in the first
   // cycle after it. No candidate may take the beat until the next START,
-  // which then ends at once with a format error.
-  task automatic core_reset_with_beat_offered(input string when);
-    align_core();
+  // which then ends at once with a format error. The one-beat frame comes
+  // after the reset's first two edges, so that a load cut by the reset still
+  // has tready high, and the source's beat offered, until its synchronized
+  // reset is asserted.
+  task automatic offer_beat_in_reset();
+    repeat (2) @(posedge core_tick);
     s_axis_tvalid <= 1'b1;
     s_axis_tdata <= full_rank_frame[0];
     s_axis_tlast <= 1'b1;
+  endtask
+
+  task automatic core_reset_with_beat_offered(input string when);
+    align_core();
     fork
       pulse_core_reset(CORE_RESET_CYCLES);
+      offer_beat_in_reset();
       begin
         repeat (RESET_SETTLED) @(posedge core_tick);
         in_forbidden = 1'b1;
@@ -1124,19 +1192,24 @@ module kgen_tb;
     clear_events(EVENT_FORMAT_ERROR);
   endtask
 
-  // Control reset with a write response and a read response outstanding,
-  // then accesses in the first cycle after the reset.
+  // Control reset with irq high and a write response and a read response
+  // outstanding, then accesses in the first cycle after the reset.
   task automatic ctrl_reset_during_transfers();
     logic [1:0] response;
     logic [31:0] candidates;
 
-    read_register(CANDIDATES, candidates);
+    // an enabled event raises irq
     write_register(IRQ_ENABLE, 32'h5);
+    start_candidate();
+    await_loading();
+    end_with_format_error();
+    await_irq(1'b1, "after FORMAT_ERROR with its event enabled");
+    read_register(CANDIDATES, candidates);
 
-    // write performed, response not taken
+    // write performed, response not taken, irq still high
     s_axil_awaddr <= IRQ_ENABLE;
     s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= 32'h2;
+    s_axil_wdata <= 32'h6;
     s_axil_wstrb <= 4'hF;
     s_axil_wvalid <= 1'b1;
     fork
