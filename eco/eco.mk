@@ -177,7 +177,9 @@ ECO_HOLD_REPORTS := $(ECO_BACKEND)/hold_buffers_fast.txt $(ECO_BACKEND)/hold_buf
 eco-clock-report: $(ECO_CLOCK_REPORTS)
 eco-hold-buffers: $(ECO_HOLD_REPORTS)
 $(foreach corner,slow fast,$(eval $(call clock_report,$(corner),$(ECO_BACKEND),ECO_ENV)))
-$(eval $(call hold_report,$(ECO_BACKEND),ECO_ENV))
+# counted at the margin that flow/eco_4_routed.tcl repairs to
+ECO_HOLD_ENV = $(ECO_ENV) HOLD_MARGIN=16
+$(eval $(call hold_report,$(ECO_BACKEND),ECO_HOLD_ENV))
 
 # Sign-off of the ECO database; ECO_SIGNOFF_FLAGS passes --record or --release on
 ECO_SIGNOFF_FLAGS ?=

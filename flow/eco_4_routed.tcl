@@ -19,10 +19,13 @@ set db [ord::get_db]
 set before [cell_snapshot]
 
 # Repair
-# Hold is repaired here alone, to the frozen flow's margin, which covers the extraction's
-# disagreement with sign-off's (flow/backend_settings.tcl): the sweep takes loads off frozen nets,
-# whose paths then run faster, and on the gated product trees sign-off reads hold up to 11.5 ps
-# shorter than this extraction does.
+# Hold is repaired here alone: the sweep takes loads off frozen nets, whose paths then run faster.
+# On this layout sign-off reads hold up to 13.7 ps shorter than this extraction does, at registers
+# of the second product slice whose gated clock it puts 13 to 14 ps later (runs/record-1.3.rst), more
+# than the frozen flow's margin covers, so the ECO repairs to 16 ps and its routed hold must end at
+# 14 ps or more.
+set hold_margin 16
+set hold_floor 14.0
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
