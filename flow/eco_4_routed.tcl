@@ -61,38 +61,69 @@ if {[llength $recovered] > 0} {
 }
 puts "eco: [llength $recovered] of [llength [dict get $count buffers]] hold buffers removed as unneeded"
 
-set changed [changed_cells $before]
-legalize_new $changed
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
+# Every new, resized or moved cell is legalized, and the nets at its pins (with any others named) are
+# routed again; the stage is then written and its wires extracted.
+proc route_changes {before extra_nets round} {
+  set block [ord::get_db_block]
+  set changed [changed_cells $before]
+  legalize_new $changed
+  filler_placement $::filler_masters
+  global_connect
+  check_placement -verbose
 
-# Nets at every new, resized or moved cell are routed again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
     }
   }
-}
-foreach name $recovery_nets {
-  if {[$block findNet $name] ne "NULL"} {
-    dict set touched $name 1
+  foreach name $extra_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+    }
   }
-}
-destroy_wires [dict keys $touched]
-puts "eco: [llength $changed] cells added or resized on extracted wires, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_4_congestion.rpt
-report_overflow $build_dir/eco_4_congestion.rpt
+  destroy_wires [dict keys $touched]
+  puts "eco: [llength $changed] cells added or resized on extracted wires ($round), [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $::build_dir/eco_4_congestion_$round.rpt
+  report_overflow $::build_dir/eco_4_congestion_$round.rpt
 
-eco_detailed_route $build_dir/eco_4_route_drc.rpt
-write_stage eco_4_routed
+  eco_detailed_route $::build_dir/eco_4_route_drc.rpt
+  write_stage eco_4_routed
+
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+  read_stage_constraints
+}
+
+route_changes $before $recovery_nets timing
+
+# Slew and load limits on the extracted wires. A hold buffer that the recovery removed can have been
+# the only drive of a long wire (a weak scan flop's output, on this layout), and the repairs above see
+# the merged net without wires, so a round of repair_design on the extracted wires mends what is left.
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+# The rerouted wire can come out a little longer than the one repaired, so each round aims 10% under
+# the limits, and at most three rounds are run.
+set violations [electrical_violations]
+puts "eco: $violations slew or load violations on extracted wires"
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  route_changes $before {} electrical_$round
+  set violations [electrical_violations]
+  puts "eco: $violations slew or load violations on extracted wires after round $round"
+}
+if {$violations > 0} {
+  report_check_types -max_slew -max_capacitance -violators
+  error "eco: $violations slew or load violations on extracted wires after repair"
+}
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
-read_stage_constraints
 report_stage_timing eco_4
 report_design_area
 check_routed_hold eco
