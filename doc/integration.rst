@@ -59,13 +59,16 @@ For the frozen layout the arrivals are the same in both modes.
 =======  =============================  =============================
 Corner   ``core_clk`` early, late (ps)  ``ctrl_clk`` early, late (ps)
 =======  =============================  =============================
-slow     350.6, 403.4                   369.9, 418.8
-typical  258.9, 297.0                   272.6, 307.5
-fast     207.4, 238.5                   215.9, 243.0
+slow     399.5, 464.7                   427.3, 482.7
+typical  298.7, 340.4                   314.7, 355.0
+fast     238.9, 275.0                   248.7, 279.8
 =======  =============================  =============================
 
 At the slow corner, for example, data on ``s_axis_tdata`` may thus reach the block's pin up to
-933.4 ps after the ``core_clk`` edge at its pin (530 + 403.4 ps).
+994.7 ps after the ``core_clk`` edge at its pin (530 + 464.7 ps). The arrivals are those of the
+version 1.3 frozen layout (runs record-1.3); release 1.2's were about 50 ps earlier at the slow
+corner (351.3 and 403.6 ps for ``core_clk``), because its ``core_clk`` tree has 11 levels where
+version 1.3's has 13.
 
 Timed with the block's netlist and parasitics, the hand-off SDCs give the slack of the block's own
 constraints on every path from an input port, to within 0.5 ps. Paths to output ports come out
@@ -230,6 +233,22 @@ block flat, with its netlist and SPEF, therefore has about 2 ps of hold in hand 
 FF where it had 10; a top that takes the Liberty models should take the 1.2 models with the 1.2
 netlist. The RTL change that the specification lists under RTL freeze came after release 1.2, so the
 1.2 views do not have it.
+
+Version 1.3 (runs record-1.3 and eco-record-1.3) is built from that change: the frozen layout is
+made anew from the mended RTL, and the zeroization ECO again on it. The outline, every pin, the
+keep-out and the SRAM places are unchanged, and the 1.3 ECO abstract passes the abstract check
+against release 1.2's ECO abstract (built from commit 12f56d7 in a folder of its own). What the top
+sees change:
+
+* ``s_axis_tready`` and ``m_axis_tvalid``, with ``m_axis_tdata`` and ``m_axis_tlast``, are 0 from
+  the first cycle of a core reset, and ``s_axil_bvalid`` and ``s_axil_rvalid``, with their data and
+  responses, and ``irq`` from the first cycle of a control reset (interface, Resets). These outputs
+  now pass one gate after their register, so their clock-to-output in the timing models is a gate
+  longer.
+* ELIM_CYCLES and PRODUCT_CYCLES keep the last phase's count through the next phase of their kind
+  (interface, Read-only registers).
+* Every view is written again: netlist, SPEF, GDS, timing models and SDCs. The ``core_clk`` tree is
+  deeper than release 1.2's, so the arrivals in the SDCs are later, as above.
 
 Release 1.1 of the ECO changes the following against release 1.0. No port, register or bit is added
 or removed, and the abstract is the same.

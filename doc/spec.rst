@@ -435,8 +435,9 @@ test, named in its commit message and listed here. The zeroization change (revie
 is the one change planned. It is made as an ECO on the routed database, with its RTL as a patch
 that the build applies to a copy, so the frozen RTL and scripts build the frozen layout without it.
 
-One change has been made under ``rtl/`` since the freeze, in commit 45dd569, and the ECO patch
-carries the same mends. Each answers a case that failed in testing at the ports.
+One change has been made under ``rtl/`` since the freeze, in commit 45dd569 (with 7c78e5a, which
+moves one declaration ahead of its use), and the ECO patch carries the same mends. Each answers a
+case that failed in testing at the ports.
 
 * ``s_axis_tready``, the output stream's valid, data and last, the AXI4-Lite responses and ``irq``
   are masked by their domain's synchronized reset. Each of these ports could take a transfer in the
@@ -447,7 +448,8 @@ carries the same mends. Each answers a case that failed in testing at the ports.
 * In the zeroizer, word 11 of the column stream sets the word-done flag again. A power-up state with
   that flag low on word 11 stopped the stream for a whole restart while ZEROIZED was still set.
 
-The layouts of release 1.2 were built before this change.
+The layouts of release 1.2 were built before this change, and those of version 1.3 (runs
+record-1.3 and eco-record-1.3) from it.
 
 Floorplan
 =========

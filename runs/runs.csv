@@ -41,3 +41,8 @@ record-1.2,e293e02,signoff,131.1,0,1.8,0,0,107880,17326,"signoff run signoff/kge
 eco-record-1.2,e293e02,signoff,73.2,0,1.7,1,0,110962,17669,"make eco-signoff ECO_SIGNOFF_FLAGS=--record on the 1.2 ECO layout: SIGNOFF PASS, 29 checks; hold +1.7/8.1/19.1 ps at FF/TT/SS; setup 24 ps under 1.1's at the zeroizer's support-interval decrement; 2194 hold buffers (6366 in 1.1), 3 unneeded (0.1%); frozen check 3667 added, 585 removed, 179 resized, 77 moved; power 202.6 mW over the key; zeroize 2051 and 2052; mutants 30/30 and 20/20; coverage 100/99.0; the ECO's project checks passed"
 drc-eco-draws-1.2,776bbc2,drc,,,,,0,,,"drc draws on the 1.2 ECO layout: sign-off draw of eco-record-1.2 and seeds 1 to 6, 14, 15, 21, 22, 27, 28 (each --only drc --seed N, own folder), no marker; 818 of 1394 windows judged (58.7%); 40.2% of the windows wholly over an SRAM, 68.3% of those without one, 2 of the keep-out's 9"
 release-1.2,776bbc2,signoff,73.2,0,1.7,,0,110962,17669,"ECO layout figures in the columns; make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=9 on a clean clone with an empty home, 2 h 59 min: SIGNOFF PASS kgen (29 checks) and kgen_eco (30 checks), record 20/20 and 23/23, lock compared; figures equal to record-1.2 and eco-record-1.2 (frozen setup +131.1 ps, hold +1.8 ps; ECO setup +73.2 ps, hold +1.7 ps); DEF and netlist of both layouts byte-identical to the record runs'; project checks passed on both layouts (hold buffers 60 of 2238 and 3 of 2194 unneeded, abstract 12/12, scan 1471-1472 and 1484-1485, layout targets 51/51); a first start without the locked copies beside the clone (lock n/a) was stopped by hand during the ECO sign-off"
+bench-reset-counters,83ea092,bench,,,,,,,,"new bench checks for ports in the first cycle of a reset, counters held through the next phase and the ECO power-up from a stopped column stream (make eco-powerup): fail on the RTL of 12f56d7, pass on 45dd569; no run added"
+layout-1.3,0529a10,eco,,,,0,0,,,"new frozen layout from the mended RTL (flow: routed-stage hold 12.0 ps, setup 121.4 ps, 2589 hold buffers, core_clk tree 1270 buffers in 13 levels) and the ECO on it after the chain walk fix; sign-off slack check on the ECO: hold -1.0 ps at FF (flow 12.1 ps, extraction disagreement up to 13.7 ps) and slew 475 ps at SS at a net whose only hold buffer the recovery removed"
+eco-fix-1.3,a8bf31b,eco,76.7,0,3.2,0,0,,,"ECO routed stage repaired to 16 ps with a 14 ps floor (6724d30) and with slew and load rounds on extracted wires (a8bf31b, two rounds of one buffer); sign-off --only slack,clocks,electrical,frozen: all pass"
+record-1.3,a7df8d9,signoff,133.8,0,3.5,0,0,108897,17412,"frozen part of make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS kgen, 28 checks; hold +3.5/17.7/22.6 ps at FF/TT/SS; 2622 hold buffers, 43 unneeded at 12 ps; power 203.1 mW; DRC 0 in 279 windows; project checks pass; the same make's ECO run was stopped by hand after its electrical check failed"
+eco-record-1.3,a8bf31b,signoff,76.7,0,3.2,0,0,112335,17777,"make eco-signoff ECO_SIGNOFF_FLAGS=--record and the ECO steps of make signoff: SIGNOFF PASS kgen_eco, 29 checks; hold +3.2/20.9/28.4 ps; 3069 hold buffers, none unneeded at 16 ps; zeroize 2051, worst 2052; mutants 100%/95% (survivor: mutant 104 of runs/mutants.rst); power 203.8 mW over the key; DRC 0 in 279 windows; project checks pass"

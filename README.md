@@ -10,15 +10,15 @@ every core reset, also while the reset is held, a zeroizer writes zero to all 20
 secrets within 2,100 cycles and reads them back before the next start. Control, status and the
 interrupt are on AXI4-Lite. The block is hardened flat in ASAP7 as one level, `kgen`, at 850 MHz.
 
-![Routed layout of release 1.2 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout_1.2.png)
+![Routed layout of version 1.3 with the zeroization ECO: cells, the 21 SRAMs and the keep-out in the north-east corner](doc/images/kgen_eco_layout_1.3.png)
 
-The picture is the routed layout of the ECO version of release 1.2 (run eco-record-1.2, whose DEF
-run release-1.2 rebuilt byte for byte): three lane groups of six matrix tiles, each pair facing its
-lane channel, under the north-east keep-out (red), the support and polynomial SRAMs in the west strip
-with the zeroizer beside them, and the staging SRAM in the south-west corner. Release 1.1's ECO
-layout is `doc/images/kgen_eco_layout.png` (run eco-1.1); the frozen version, the same but for the
-zeroizer's cells, is `doc/images/kgen_layout.png` (run signoff-3), and its congestion map
-`doc/images/kgen_congestion.png`.
+The picture is the routed layout of the ECO version of version 1.3 (run eco-record-1.3): three lane
+groups of six matrix tiles, each pair facing its lane channel, under the north-east keep-out (red),
+the support and polynomial SRAMs in the west strip with the zeroizer beside them, and the staging SRAM
+in the south-west corner. Release 1.2's ECO layout is `doc/images/kgen_eco_layout_1.2.png` (run
+eco-record-1.2) and release 1.1's `doc/images/kgen_eco_layout.png` (run eco-1.1); the frozen version,
+the same but for the zeroizer's cells, is `doc/images/kgen_layout.png` (run signoff-3), and its
+congestion map `doc/images/kgen_congestion.png`.
 
 ## Releases
 
@@ -34,7 +34,7 @@ hand-off views and gives SIGNOFF PASS with `--release` for both sign-off configu
 frozen design, and `kgen_eco`, the frozen routed database with the zeroization ECO. The ECO version
 is the one to integrate; the frozen one is kept as the ECO's reference.
 
-Release 1.2 is the current release, and its ECO version is the one to integrate. Run release-1.2,
+Release 1.2 is the current release. Run release-1.2,
 `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 776bbc2 with an empty home, gave
 SIGNOFF PASS for `kgen` (29 checks) and `kgen_eco` (30 checks), with the figures recorded by runs
 record-1.2 and eco-record-1.2, and the project's checks passed on both layouts
@@ -60,23 +60,42 @@ The 1.1 columns are run release-1.1's (commit 2b1b797; the count at 12 ps run on
 Nearly all of the power is in the SRAMs, so the recovery is in area and cells; setup and hold are
 discussed under "Known and left as it is".
 
+### Version 1.3
+
+Version 1.3, at this commit, mends three RTL defects that testing at the ports found in release 1.2
+(specification, RTL freeze): `s_axis_tready`, the output stream's valid, data and last, the AXI4-Lite
+responses and `irq` could take a transfer in the first cycle of their domain's reset; ELIM_CYCLES and
+PRODUCT_CYCLES counted in place while the next phase of their kind ran; and in the ECO a power-up
+state could stop the zeroizer's column stream for a whole restart while ZEROIZED was still set. The
+frozen RTL and the ECO patch carry the same mends, and the bench has a check for each that fails on
+release 1.2's RTL (`runs/bench-reset-counters.rst`, `make eco-powerup`). Both layouts are new runs:
+the frozen flow from synthesis, and the zeroization ECO again on its routed database
+(`runs/record-1.3.rst`). No ECO script or patch became unneeded.
+
+Runs record-1.3 and eco-record-1.3 (`signoff run ... --record`) gave SIGNOFF PASS for `kgen` (28
+checks) and `kgen_eco` (29 checks), and the project's checks passed on both layouts; their
+figures are in `runs/signoff.csv` and the targets table below. Version 1.3 has not been through the
+release run (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout), so release 1.2 stays the
+released version until it has. The version 1.3 ECO layout is the one to integrate; what the top sees change is
+in `doc/integration.rst`.
+
 ## Targets and results
 
-Both columns come from the sign-off command in run release-1.2, a clean build of commit 776bbc2,
-unless a row names another source; run release-1.1's are in `runs/release-1.1.rst`. The level is
-flat, so there is no hierarchy to time across, and no partition views or flat top-level timing are
-made.
+Both columns come from the sign-off command in runs record-1.3 and eco-record-1.3, made from this
+commit's build, unless a row names another source; release 1.2's are in `runs/release-1.2.rst` and
+release 1.1's in `runs/release-1.1.rst`. The level is flat, so there is no hierarchy to time across,
+and no partition views or flat top-level timing are made.
 
-| Target (the specification's) | Limit | Frozen 1.2 (`kgen`, release-1.2) | ECO 1.2 (`kgen_eco`, release-1.2) |
+| Target (the specification's) | Limit | Frozen 1.3 (`kgen`, record-1.3) | ECO 1.3 (`kgen_eco`, eco-record-1.3) |
 |---|---|---|---|
-| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +131.1 ps | +73.2 ps |
+| Core clock 850 MHz, setup at SS (func) | slack >= 0 | +133.8 ps | +76.7 ps |
 | Control clock 425 MHz, scan shift 100 MHz | slack >= 0 | pass, 36 items (func and shift, SS, TT, FF) | pass, 36 items |
-| Hold, both modes | slack >= 0 | +1.8 ps at FF, +7.5 at TT, +18.4 at SS | +1.7 ps at FF, +8.1 at TT, +19.1 at SS |
-| Clock-pin slew at TT | 60 ps | 38.0 ps | 39.0 ps |
-| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 23.1 ps | 17.4 ps |
+| Hold, both modes | slack >= 0 | +3.5 ps at FF, +17.7 at TT, +22.6 at SS | +3.2 ps at FF, +20.9 at TT, +28.4 at SS |
+| Clock-pin slew at TT | 60 ps | 37.5 ps | 37.5 ps |
+| Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 13.9 ps | 16.1 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
-| Static IR drop | 3% per rail | 1.77% (12.4 mV) at the polynomial SRAM | 1.78% (12.4 mV) |
-| DRC | no class beyond a stock block's | 0 in the 279 windows drawn | 0 in the 279 windows drawn; 0 in 818 windows over 13 draws (run drc-eco-draws-1.2) |
+| Static IR drop | 3% per rail | 1.78% (12.4 mV) at the polynomial SRAM | 1.78% (12.5 mV) |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn | 0 in the 279 windows drawn |
 | Routing, opens and shorts | no marker | 0 | 0 |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
@@ -84,16 +103,16 @@ made.
 | Product batch | 256 cycles | 256 | 256 |
 | Zeroization, abandonment edge to every address zero | 2,100 cycles | none (not in the frozen design) | 2,051 on the workload run, 2,052 at worst over all runs |
 | Lanes | 2 to 6, dividing six | 3 | 3 |
-| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,550 synthesized, 107,880 placed without fill and taps | 94,160 synthesized, 110,962 placed |
+| Cells | about 48,000 in the requirements' estimate; about 92,000 planned at three lanes (specification, Size); 144,000 synthesized at most | 91,939 synthesized, 108,897 placed without fill and taps | 94,454 synthesized, 112,335 placed |
 | Utilization at the floorplan | 53% | 53.0% (floorplan check) | outline and macros kept |
 | Outline, fixed at RTL freeze | at most 134,076 um2 | 401.112 x 334.26 um = 134,075.7 um2 | 134,075.7 um2 |
-| SLVT share | at most 25% of cells | 1 cell (layout check) | 10 cells (layout check) |
+| SLVT share | at most 25% of cells | 0 cells (layout check) | 10 cells (layout check) |
 | Keep-out | 36 x 36 um north-east, no cells, no routing below M6 | kept (layout check) | kept (layout check, abstract check) |
-| Scan | 16 balanced chains | 1,471 to 1,472 flops, one lockup latch (scan shift on the final netlist) | 1,484 to 1,485 flops (scan shift on the final netlist) |
-| Power (workload over the key, TT) | none | 202.0 mW, 166.1 mW of it in the SRAMs (an estimate) | 202.6 mW, 166.1 mW in the SRAMs |
+| Scan | 16 balanced chains | 1,475 to 1,476 flops, one lockup latch (scan shift on the final netlist) | 1,488 to 1,489 flops (scan shift on the final netlist) |
+| Power (workload over the key, TT) | none | 203.1 mW, 166.1 mW of it in the SRAMs (an estimate) | 203.8 mW, 166.1 mW in the SRAMs |
 | Gate-level simulation | every bench run from random and all-ones starts | 80 of 80 runs | 96 of 96 runs |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.0% |
-| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 100% and 100% caught |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 99.1% |
+| Mutants | 85% of 30 drawn, 70% of 20 in control logic | 96.7% and 90% caught | 100% and 95% caught |
 
 Paths that touch the SRAMs rest on their typical-only timing views, and the SRAMs' power and IR
 figures rest on the specification's macro currents, so those figures are estimates. The ECO's
@@ -133,7 +152,7 @@ release 1.2 (ports and pins unchanged; new netlist, parasitics and timing views)
 ### DRC sampling
 
 The drc check samples the die: each run judges 279 of its 1,394 windows of about 10 um, and `--seed`
-draws others. On the frozen layout, the sign-off draw and twelve further seeds found no marker and
+draws others. On the release 1.0 frozen layout, the sign-off draw and twelve further seeds found no marker and
 judged 754 windows together, 54.1% of the die (`runs/drc-draws.rst`, counted by
 `scripts/drc_windows.py`); the draws overlap heavily and favour logic
 (`scripts/drc_window_classes.py`). On the release 1.1 ECO layout, the sign-off draw of run eco-record-1.1
@@ -143,53 +162,75 @@ and the same twelve seeds, each `signoff run signoff/kgen_eco.toml --only drc --
 of its own, found no marker and judged 818 windows, 58.7% of the die (`runs/drc-eco-draws-1.2.rst`).
 The 1.2 frozen layout is judged by its sign-off draw alone (runs record-1.2 and release-1.2, no
 marker in 279 windows).
+The 1.3 layouts are new, cells and wires, and each is judged by its sign-off draw alone (runs
+record-1.3 and eco-record-1.3, no marker in 279 windows).
 
 ### Known and left as it is
 
-- The cell count, about 92,000 synthesized and 108,000 to 111,000 placed, is nearly twice the requirements'
-  estimate of 48,000, for the reasons in the specification (Size); the size limit holds.
-- Hold buffers: the 1.2 layouts leave 60 of the frozen layout's 2,238 and 3 of the ECO layout's
-  2,194 unneeded at FF and a 12 ps margin, by the count of `make hold-buffers` (every counted buffer
-  removed at once and every end timed again; run release-1.2), against 3,481 of 6,328 and 3,575 of
-  6,366 in release 1.1. The recovery is in area and cells (2% of cell area); power at TT moves by
-  0.1 mW of 202 mW, nearly all of it in the SRAMs. Of the buffers that remain needed, about 85% sit
-  on shift paths (1,883 of the frozen routed stage's 2,202 at scan inputs, `runs/hold-recovery-1.2.rst`);
-  in release 1.1, 4,290 of the 6,328 lay on shift hops between registers behind different clock
-  gates (run hold-cause-1.1, `runs/hold-cause.rst`). A scan order kept within each clock-gate domain
-  and a closer balance of the gated trees would likely need fewer; neither was tried, and the 1.2
-  buffers were not sorted by hop. The setup repair's own hold guard still inserts a few buffers
-  before routing (15 and 21 in the frozen clock-tree and global-route stages, 43 in the ECO's
-  global-route stage, 26 of which its routed stage removed).
-- The frozen routed stage's control-clock balancing prints the two clocks' mean arrivals 33 to 48 ps
-  apart while it reports a worst gap of 3.8 ps (as in release 1.1); the cause was not found. On the
-  final layout the clock report puts the control clock's mean 13 ps after the core clock's at SS,
-  and the sign-off command's clocks check passes.
-- On the 1.2 layouts hold at FF is +1.8 ps (frozen) and +1.7 ps (ECO) at sign-off, against 12.8 and
-  10.1 ps in release 1.1: the flow's 12 ps margin covers only its extraction's measured disagreement
-  with sign-off's (at worst 11.8 ps, at registers behind the product slices' clock gates, of a cause
-  not found). The sign-off command's notes on closing (`signoff help closing`, ASAP7 at 20,000
+- The cell count, about 92,000 to 94,500 synthesized and 109,000 to 112,000 placed, is
+  nearly twice the requirements' estimate of 48,000, for the reasons in the specification (Size);
+  the size limit holds.
+- The version 1.3 frozen layout, a new placement, got a deeper `core_clk` tree than release 1.2's:
+  1,270 buffers in 13 levels against 919 in 11, and a latency about 50 ps longer at SS (453.6 ps
+  at sign-off against 392.6 ps). It meets every clock check, but clock power rises from 6.6 to
+  7.5 mW and the hand-off SDCs carry later arrivals (`doc/integration.rst`). The cause was not
+  looked into.
+- Hold buffers: 2,622 in the 1.3 frozen layout, 43 of them (1.6%) unneeded at FF and a 12 ps margin
+  by the count of `make hold-buffers`, and 3,069 in the ECO layout, none of them unneeded, counted at the ECO's
+  16 ps margin (runs record-1.3 and eco-record-1.3). About 85% of the buffers that 1.2's count found needed sat on shift
+  paths (`runs/hold-recovery-1.2.rst`), and in release 1.1 4,290 of 6,328 lay on shift hops between
+  registers behind different clock gates (`runs/hold-cause.rst`). A scan order kept within each
+  clock-gate domain and a closer balance of the gated trees would likely need fewer; neither was
+  tried.
+- Hold at FF is +3.5 ps (frozen) and +3.2 ps at FF, +20.9 at TT, +28.4 at SS_FF (ECO) at sign-off. The frozen flow's 12 ps margin
+  covers its extraction's measured disagreement with sign-off's (at worst 11.8 ps on the 1.2
+  layouts); on the 1.3 ECO layout that disagreement reached 13.7 ps, at registers of the second
+  product slice whose gated clock sign-off puts later, so the ECO's routed stage repairs to 16 ps and
+  fails under 14 ps (`flow/eco_4_routed.tcl`, `runs/record-1.3.rst`). The cause of the disagreement
+  was not found. The sign-off command's notes on closing (`signoff help closing`, ASAP7 at 20,000
   cells and more) report hold inside a block 4 to 6 ps worse in flat timing of a top than alone; no
-  top exists here to measure it, and the margin is one setting (`flow/backend_settings.tcl`).
-- The 1.2 ECO layout's setup at SS is +73.2 ps, 24 ps under release 1.1's +97.2 ps: its worst path,
-  the zeroizer's support-interval decrement, runs between two of the ECO's leaf clock buffers 42 ps
-  apart, and the ECO's new cells, placed again on the 1.2 frozen layout, give it a data path about
-  30 ps longer than in 1.1. The frozen layout's setup is unchanged (+131.1 ps against +131.4 ps).
-- The static drop at the polynomial SRAM, 1.77%, is inside the specification's 3% but over the 1.5%
+  top exists here to measure it.
+- The frozen finishing stage prints hold at FF of 5.2 ps for a layout whose routed stage and
+  sign-off read 12.0 and +3.5 ps: it reads the port budgets before it extracts the wires, so its
+  mean-arrival reference register is another one. The figure is a report alone and was left as it is.
+- The ECO layout's setup at SS is +76.7 ps, against +97.2 ps in release 1.1: its worst path is the
+  zeroizer's support-interval decrement between two of the ECO's leaf clock buffers
+  (`runs/record-1.3/kgen_eco/worst_paths.txt`).
+- The frozen routed stage's control-clock balancing prints the two clocks' mean arrivals apart by
+  tens of picoseconds while it reports a gap of a few (as in releases 1.1 and 1.2); the cause was
+  not found. On the 1.3 layout the clock report puts the control clock's mean 19 ps after the core
+  clock's at SS (the specification asks for 20 ps at most), and the sign-off command's clocks check
+  passes.
+- The static drop at the polynomial SRAM, 1.78%, is inside the specification's 3% but over the 1.5%
   share that it aimed for, as above.
-- Three mutants survive the frozen bench, within the sign-off bars (`runs/mutants.rst`). The
-  ECO's one survivor of run eco-bench-1.1 (a bit of the column interval's size at a restart) is
-  caught by a later bench case, a restart with two matrix columns pending and a second core reset
-  five cycles after the release (run eco-bench-1.1-restart, 30 of 30 mutants caught,
-  `runs/eco-bench-1.1.rst`).
+- Three mutants survive the frozen bench, within the sign-off bars (`runs/mutants.rst`, numbers 27,
+  104 and 108 there, drawn as 28, 104 and 109 by run record-1.3). The ECO's draw on the 1.3 RTL
+  also takes mutant 104 (the evaluator's
+  front end leaving DONE when the power unit refuses, argued there to change no port output), which
+  survives; the 1.2 ECO draw did not contain it. No bench case was found for it: in the ECO the
+  zeroizer uses the support and polynomial SRAMs only when the evaluator is idle or already reset,
+  so the shifted reads meet no zeroizer access (reasoned from the RTL, not proved).
 - Four branch arms of the ECO (the restart's handling of random power-up pointers) are not reached
-  by the bench (99.0% of branches).
-- 41% of the release 1.2 ECO layout (576 windows, 192 of them wholly over an SRAM, seven of the
-  keep-out's nine) is not judged by DRC, and of the 1.2 frozen layout all but its sign-off draw's 279
-  windows, as above.
-- The rtl check proves all but one of the frozen netlist's 75,916 compare points equal to the RTL;
-  that one (`u_evaluator.support_address[1]`) rests on 20,000 random cycles. The ECO netlist is
-  proved equal to the patched RTL in full.
-- The ECO's bench runs take 51 s or more in all, over the 40 s at which the sign-off command notes
+  by the bench (99.1% of branches). The power-up test of `make eco-powerup` covers the one
+  stopped-stream state of the column stream, forced by internal names, and ZEROIZED still follows
+  the support count alone: with the mend every stream state reaches a column pick within eleven
+  cycles, so the column interval ends well before the support count (reasoned from the RTL).
+- The bench reads PRODUCT_CYCLES through the second key's first batches only, since its runs end
+  there, so the copy at the end of a second key is not seen (the first key's is), and it reads
+  ELIM_CYCLES every 256 control cycles, so the exact edge of the copy (E - 1 at a retry) is not
+  checked. The product-phase core reset of the retry run now falls at a fixed beat of a 256-bit word
+  where it fell up to 40 cycles later at random.
+- The ECO bench's `zeroize +seed=1` run fails in the simulator that the project's own checks use
+  (a bad beat seen one edge later than the bench expects) with no mutant in the RTL, and passes in
+  the sign-off command's simulator; it was not looked into.
+- All but the sign-off draw's 279 windows of each 1.3 layout are not judged by DRC (no further
+  seeds ran on them).
+- The rtl check proves all but two of the frozen netlist's 76,108 compare points equal to the RTL;
+  those two (`u_evaluator.field[1]`, `u_evaluator.support_address[1]`) rest on 20,000 random cycles.
+  The ECO netlist is proved equal to the patched RTL in full by the equivalence check (`make
+  eco-equiv`), and by the sign-off command's rtl check in all but one point
+  (`u_evaluator.support_address[1]`, on 20,000 random cycles).
+- The ECO's bench runs take 48 s in all (run eco-record-1.3), over the 40 s at which the sign-off command notes
   that gate-level runs and mutants grow slow (a note, not a miss).
 - The hand-off SDCs budget the outputs up to 53 ps more pessimistically than the block's own SDC
   (`doc/integration.rst`), and the hand-off Liberty views are written from a copy of the block's SDC,
@@ -234,7 +275,8 @@ the flow through global placement with the floorplan check, equivalence of the p
 the RTL, the four-state reset run, the scan shift through all 16 chains, the bad cases that the
 floorplan, four-state and scan-shift checks must reject, and `signoff run --early` on the placed
 design; then, on the ECO's patched sources, the model tests, `signoff run signoff/kgen_eco.toml
---only lock,design,bench` and the four-state reset run on the RTL. Other targets:
+--only lock,design,bench`, the four-state reset run on the RTL and the power-up run from a
+deposited zeroizer state (`make eco-powerup`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -251,9 +293,10 @@ design; then, on the ECO's patched sources, the model tests, `signoff run signof
 | `make flow-check-final` | the floorplan, keep-out, layer, SLVT and scan targets on the final layout |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched sources, their synthesis, and the ECO on the frozen routed database to GDS, pictures and views |
 | `make eco-equiv`, `make eco-scan-shift` | equivalence of the ECO netlist with the patched RTL, and the scan shift on it |
+| `make eco-powerup` | the ECO bench's power-up test, with the zeroizer forced at time zero into a sweep on word 11 with its word flag low and every other flop and memory random: every address written, ZEROIZED on R + 2,051, ZEROIZE_CHECKED on R + 4,101, ZEROIZE_ERROR 0 |
 | `make eco-clock-report`, `make eco-hold-buffers`, `make eco-hold-cause` | the clock report, the hold-buffer count and the hold tables on the ECO's layout |
 | `make eco-signoff` | `signoff run signoff/kgen_eco.toml` on the ECO layout (`ECO_SIGNOFF_FLAGS` passes flags) |
-| `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `eco-equiv`, `eco-scan-shift`, `eco-clock-report` and `eco-hold-buffers`, `abstract-check`, the four-state run on its routed netlist and the layout targets on its DEF |
+| `make signoff` | both versions: the frozen build and its sign-off run, then `verify` (scan shift on the final netlist), `fourstate-netlist`, `flow-check-final`, `clock-report` and `hold-buffers`; then the ECO, its sign-off run, `eco-equiv`, `eco-scan-shift`, `eco-clock-report` and `eco-hold-buffers`, `abstract-check`, the four-state run on its routed netlist, `eco-powerup` and the layout targets on its DEF |
 
 Every stage of the build runs again only when the content of one of its inputs changes: each
 output keeps a stamp of its inputs' hashes beside it (`flow/stamps.mk`).
