@@ -150,5 +150,5 @@ Not done
 
 * Release 1.3 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) has not run.
 * The deeper ``core_clk`` tree of the new placement was not looked into.
-* DRC was judged in each record run's own draw of 279 windows only; no further seeds ran on the 1.3
-  layouts.
+* DRC judged each layout in its record run's own draw of 279 windows, and the ECO layout in seeds 1
+  to 3 as well (run drc-eco-draws-1.3, 546 windows together); the rest of each die is not judged.

@@ -46,3 +46,4 @@ layout-1.3,0529a10,eco,,,,0,0,,,"new frozen layout from the mended RTL (flow: ro
 eco-fix-1.3,a8bf31b,eco,76.7,0,3.2,0,0,,,"ECO routed stage repaired to 16 ps with a 14 ps floor (6724d30) and with slew and load rounds on extracted wires (a8bf31b, two rounds of one buffer); sign-off --only slack,clocks,electrical,frozen: all pass"
 record-1.3,a7df8d9,signoff,133.8,0,3.5,0,0,108897,17412,"frozen part of make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS kgen, 28 checks; hold +3.5/17.7/22.6 ps at FF/TT/SS; 2622 hold buffers, 43 unneeded at 12 ps; power 203.1 mW; DRC 0 in 279 windows; project checks pass; the same make's ECO run was stopped by hand after its electrical check failed"
 eco-record-1.3,a8bf31b,signoff,76.7,0,3.2,0,0,112335,17777,"make eco-signoff ECO_SIGNOFF_FLAGS=--record and the ECO steps of make signoff: SIGNOFF PASS kgen_eco, 29 checks; hold +3.2/20.9/28.4 ps; 3069 hold buffers, none unneeded at 16 ps; zeroize 2051, worst 2052; mutants 100%/95% (survivor: mutant 104 of runs/mutants.rst); power 203.8 mW over the key; DRC 0 in 279 windows; project checks pass"
+drc-eco-draws-1.3,e110f72,drc,,,,,0,,,"drc draws on the 1.3 ECO layout: sign-off draw of eco-record-1.3 and seeds 1, 2, 3 (each --only drc --seed N, own folder, three jobs), no marker; 546 of 1394 windows judged (39.2%); 12.8% of the windows wholly over an SRAM, 54.1% of those without one"

@@ -95,7 +95,7 @@ and no partition views or flat top-level timing are made.
 | Port registers against the mean clock arrival | 58.8 ps (5% of the period) | 13.9 ps | 16.1 ps |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass |
 | Static IR drop | 3% per rail | 1.78% (12.4 mV) at the polynomial SRAM | 1.78% (12.5 mV) |
-| DRC | no class beyond a stock block's | 0 in the 279 windows drawn | 0 in the 279 windows drawn |
+| DRC | no class beyond a stock block's | 0 in the 279 windows drawn | 0 in the 279 windows drawn; 0 in 546 windows over 4 draws (run drc-eco-draws-1.3) |
 | Routing, opens and shorts | no marker | 0 | 0 |
 | LVS | pass | pass (metal and vias traced, no device extraction in ASAP7) | pass |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
@@ -162,8 +162,10 @@ and the same twelve seeds, each `signoff run signoff/kgen_eco.toml --only drc --
 of its own, found no marker and judged 818 windows, 58.7% of the die (`runs/drc-eco-draws-1.2.rst`).
 The 1.2 frozen layout is judged by its sign-off draw alone (runs record-1.2 and release-1.2, no
 marker in 279 windows).
-The 1.3 layouts are new, cells and wires, and each is judged by its sign-off draw alone (runs
-record-1.3 and eco-record-1.3, no marker in 279 windows).
+The 1.3 layouts are new, cells and wires. On the 1.3 ECO layout the sign-off draw of run
+eco-record-1.3 and seeds 1 to 3 found no marker and judged 546 windows, 39.2% of the die
+(`runs/drc-eco-draws-1.3.rst`); the 1.3 frozen layout is judged by its sign-off draw alone (run
+record-1.3, no marker in 279 windows).
 
 ### Known and left as it is
 
@@ -223,8 +225,9 @@ record-1.3 and eco-record-1.3, no marker in 279 windows).
 - The ECO bench's `zeroize +seed=1` run fails in the simulator that the project's own checks use
   (a bad beat seen one edge later than the bench expects) with no mutant in the RTL, and passes in
   the sign-off command's simulator; it was not looked into.
-- All but the sign-off draw's 279 windows of each 1.3 layout are not judged by DRC (no further
-  seeds ran on them).
+- 61% of the 1.3 ECO layout (848 windows, 280 of them wholly over an SRAM, all nine of the
+  keep-out's) is not judged by DRC, and of the 1.3 frozen layout all but its sign-off draw's 279
+  windows.
 - The rtl check proves all but two of the frozen netlist's 76,108 compare points equal to the RTL;
   those two (`u_evaluator.field[1]`, `u_evaluator.support_address[1]`) rest on 20,000 random cycles.
   The ECO netlist is proved equal to the patched RTL in full by the equivalence check (`make
